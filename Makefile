@@ -127,10 +127,12 @@ ci:
 CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
 POSTROUTE_DIR := $(BUILD)/postroute
+ECO_DIR := $(BUILD)/eco
 FINAL_DIR := $(BUILD)/final
 CTS_DB := $(CTS_DIR)/bolgatanga.odb
 ROUTE_DB := $(ROUTE_DIR)/bolgatanga.odb
 POSTROUTE_DB := $(POSTROUTE_DIR)/bolgatanga.odb
+ECO_DB := $(ECO_DIR)/bolgatanga.odb
 FINAL_DB := $(FINAL_DIR)/bolgatanga.odb
 FINAL_GDS := $(FINAL_DIR)/bolgatanga.gds
 BACKEND_COMMON := flow/corners.tcl flow/checks.tcl $(FLOW_COMMON) $(SDC)
@@ -138,16 +140,18 @@ BACKEND_COMMON := flow/corners.tcl flow/checks.tcl $(FLOW_COMMON) $(SDC)
 $(eval $(call content_stamp,cts,flow/cts.tcl $(BACKEND_COMMON)))
 $(eval $(call content_stamp,route,flow/route.tcl flow/layout_image.py $(BACKEND_COMMON)))
 $(eval $(call content_stamp,postroute,flow/postroute.tcl flow/postroute_apply.tcl $(BACKEND_COMMON)))
+$(eval $(call content_stamp,eco,flow/hold_eco.sh flow/hold_endpoints.tcl flow/hold_eco.tcl $(BACKEND_COMMON)))
 $(eval $(call content_stamp,final,flow/final.tcl $(BACKEND_COMMON)))
 $(eval $(call content_stamp,gds,flow/gds.py))
 
-export CTS_DIR ROUTE_DIR POSTROUTE_DIR FINAL_DIR CTS_DB ROUTE_DB POSTROUTE_DB FINAL_DB
+export CTS_DIR ROUTE_DIR POSTROUTE_DIR ECO_DIR FINAL_DIR CTS_DB ROUTE_DB POSTROUTE_DB ECO_DB FINAL_DB
 
-.PHONY: cts route postroute final gds
+.PHONY: cts route postroute eco final gds
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
 postroute: $(POSTROUTE_DB)
+eco: $(ECO_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
@@ -166,7 +170,16 @@ $(POSTROUTE_DB): $(ROUTE_DB) $(STAMPS)/postroute.sha
 	$(OPENROAD) flow/postroute.tcl > $(POSTROUTE_DIR)/postroute.log 2>&1 || (tail -20 $(POSTROUTE_DIR)/postroute.log; exit 1)
 	$(OPENROAD) flow/postroute_apply.tcl > $(POSTROUTE_DIR)/apply.log 2>&1 || (tail -20 $(POSTROUTE_DIR)/apply.log; exit 1)
 
-$(FINAL_DB): $(POSTROUTE_DB) $(STAMPS)/final.sha
+# Hold ECO: every endpoint near a hold miss at SS, TT or FF, in either mode, gets a delay cell, and
+# the changed nets are routed again.
+$(ECO_DB): $(POSTROUTE_DB) $(STAMPS)/eco.sha
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	OPENROAD="$(OPENROAD)" flow/hold_eco.sh $(POSTROUTE_DB) $(ECO_DIR) > $(ECO_DIR)/stage.log 2>&1 \
+	  || (tail -30 $(ECO_DIR)/stage.log; exit 1)
+	cat $(ECO_DIR)/summary.txt
+
+$(FINAL_DB): $(ECO_DB) $(STAMPS)/final.sha
 	mkdir -p $(FINAL_DIR)
 	$(OPENROAD) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 || (tail -20 $(FINAL_DIR)/final.log; exit 1)
 

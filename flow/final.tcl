@@ -11,7 +11,7 @@ file mkdir $out_dir
 
 # design
 source $flow_dir/corners.tcl
-load_design $::env(POSTROUTE_DB) 1
+load_design $::env(ECO_DB) 1
 set block [ord::get_db_block]
 
 # filler

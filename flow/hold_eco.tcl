@@ -1,19 +1,19 @@
-# Post-route hold ECO of bolgatanga: hold buffers on a routed database, routed incrementally
+# Post-route hold ECO of bolgatanga: delay cells on a routed database, routed incrementally
 #
-# A trial, not yet a stage of the flow. On run r06's post-route database (4 threads, 34 minutes) it
-# mended the one hold miss that no swap could reach: scan_in[3] to the SI pin of chain 3's first
-# flop went from -5.4 to +14.2 ps at FF in a one-corner session with extracted RC, the worst hold
-# path at FF was then +4.5 ps, and the router finished with no marker.
-#
-#   ECO_DB=build/postroute/bolgatanga.odb ECO_SPEF=build/postroute/routed.spef ECO_DIR=build/eco \
+#   ECO_DB=build/postroute/bolgatanga.odb ECO_ENDPOINTS="build/eco/before_*.tsv" ECO_DIR=build/eco \
 #     openroad -no_init -no_splash -exit flow/hold_eco.tcl
 #
-# The endpoints come from the database timed with ECO_SPEF, which the swaps do not make stale, since
-# they change no wire. Each endpoint within ECO_MARGIN ps of a hold miss at the fast corner, with
-# scan_en released, gets a delay cell on its data pin. Only the new cells move, and the nets whose
-# pins changed lose their wires, so that the incremental global route and the detailed router
-# route them afresh; keeping those wires stopped the router on a connectivity error (DRT-0206) in
-# run r05.
+# The endpoints come from flow/hold_endpoints.tcl, one file for each corner, each listing
+# the endpoints within the stage's margin of a hold miss on extracted RC. This session extracts
+# nothing, since extraction drops the router's patches from the database in memory.
+#
+# Each endpoint in any file gets one delay cell on its data pin, unless the setup slack at that pin
+# in mode func at SS is below the setup guard: a delay cell adds about 40 ps at SS, and such an
+# endpoint is listed instead. Only the new cells move, and the nets whose pins changed lose their
+# wires, so that the incremental global route and the detailed router route them afresh; keeping
+# those wires stopped the router on a connectivity error (DRT-0206) in run r05. On run r06's
+# post-route database the same edit took the one hold miss from -5.4 to +14.2 ps at FF, and the
+# router finished with no marker.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/config.tcl
@@ -23,26 +23,65 @@ set_thread_count $thread_count
 
 set out_dir $::env(ECO_DIR)
 file mkdir $out_dir
-set margin [expr {[info exists ::env(ECO_MARGIN)] ? $::env(ECO_MARGIN) : 2.0}]
+set setup_guard [expr {[info exists ::env(ECO_SETUP_GUARD)] ? $::env(ECO_SETUP_GUARD) : 60.0}]
 set delay_cell HB1xp67_ASAP7_75t_R
 
 source $flow_dir/corners.tcl
 load_design $::env(ECO_DB) 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-read_spef -corner slow $::env(ECO_SPEF)
-read_spef -corner fast $::env(ECO_SPEF)
 
-# endpoints
-unset_case_analysis [get_ports scan_en]
+# endpoints: the union of the corners' and modes' lists
 set endpoints {}
-foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
-    -endpoint_path_count 1] {
-  lappend endpoints [get_full_name [get_property $path endpoint]]
+set setup_slack {}
+set files [lsort [glob -nocomplain {*}$::env(ECO_ENDPOINTS)]]
+if {![llength $files]} {
+  utl::error FLW 97 "no endpoint list matches $::env(ECO_ENDPOINTS)"
 }
-set_case_analysis 0 [get_ports scan_en]
-utl::info FLW 96 "[llength $endpoints] endpoints within $margin ps of a hold miss"
-if {![llength $endpoints]} {
+foreach file_name $files {
+  set handle [open $file_name]
+  set summary 0
+  while {[gets $handle line] >= 0} {
+    set fields [split $line \t]
+    switch [lindex $fields 0] {
+      endpoint {
+        dict set endpoints [lindex $fields 1] 1
+        if {[string match *_SS.tsv [file tail $file_name]]} {
+          dict set setup_slack [lindex $fields 1] [lindex $fields 3]
+        }
+      }
+      summary {
+        set summary 1
+      }
+      default {
+        utl::error FLW 98 "$file_name: unread line '$line'"
+      }
+    }
+  }
+  close $handle
+  if {!$summary} {
+    utl::error FLW 99 "$file_name has no summary line"
+  }
+}
+set chosen {}
+set report [open $out_dir/eco_cells.txt w]
+foreach name [lsort [dict keys $endpoints]] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts $report "skipped\t$name\tnot a cell pin"
+    utl::warn FLW 100 "$name is not a cell pin; no delay cell"
+    continue
+  }
+  if {[dict exists $setup_slack $name] && [dict get $setup_slack $name] < $setup_guard} {
+    puts $report "skipped\t$name\tsetup slack [dict get $setup_slack $name] ps at SS"
+    utl::warn FLW 101 "$name has [dict get $setup_slack $name] ps of setup at SS; no delay cell"
+    continue
+  }
+  lappend chosen $name
+}
+utl::info FLW 96 "[llength $chosen] endpoints get a delay cell, from [dict size $endpoints] listed"
+if {![llength $chosen]} {
+  close $report
   write_db $out_dir/bolgatanga.odb
   exit
 }
@@ -58,7 +97,7 @@ set_global_routing_layer_adjustment M5-M7 0.15
 global_route -start_incremental
 set touched {}
 set index 0
-foreach name $endpoints {
+foreach name $chosen {
   set pin [get_pins $name]
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
@@ -66,8 +105,10 @@ foreach name $endpoints {
   dict set touched [$net getName] 1
   insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name hold_eco_$index \
     -net_name hold_eco_net_$index -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  puts $report "delay\thold_eco_$index\t$name"
   incr index
 }
+close $report
 # insert_buffer appends a number to the names it is given.
 foreach net [$block getNets] {
   if {[string match hold_eco_net_* [$net getName]]} {

@@ -21,15 +21,22 @@ foreach lib [concat [corner_libs $corner] $macro_libs] {
   read_liberty $lib
 }
 read_db $database
+# Via resistances as sign-off's extraction applies them for ASAP7; the technology file has none.
+set tech [ord::get_db_tech]
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [$tech findLayer $layer] setResistance $ohms
+}
+# extract_parasitics alone leaves the timer without wire parasitics, so the result is written
+# out and read back. It is read before the constraints, since the port delays take as reference
+# the register clock pin nearest the mean clock arrival when the SDC is read, and again after
+# them, as a load set by the SDC reaches the timer only then.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef [file rootname $report].spef
+read_spef [file rootname $report].spef
 set ::clock_tree_built 1
 set ::env(BOLGATANGA_MODE) func
 set ::env(BOLGATANGA_PERIOD) $period
 read_sdc $flow_dir/bolgatanga.sdc
-source $platform_dir/setRC.tcl
-# extract_parasitics alone leaves the timer without wire parasitics, so the result is written
-# out and read back.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef [file rootname $report].spef
 read_spef [file rootname $report].spef
 
 # failing endpoints: one path to each endpoint with negative slack

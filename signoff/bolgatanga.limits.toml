@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 104000                  # ceiling: twice the planned 52,000 cells
+cells = 104000                  # twice the planned 52,000 cells; the size bar is a multiple of this
 
 [limits]
 ir_drop_pct = 3                 # per rail, at the workload's power
@@ -68,3 +68,8 @@ min = 2.0
 [[goal]]
 figure = "bench_estimator_cycles"
 max = 829440
+
+# the outline fixed at RTL freeze: die 187.92 x 224.64 um, 54% utilization, 1.2:1 tall
+[[goal]]
+figure = "die_area_um2"
+max = 42215
