@@ -21,6 +21,14 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/routed.spef
 read_spef -corner slow $out_dir/routed.spef
 read_spef -corner fast $out_dir/routed.spef
+# The port delays take as reference the register clock pin nearest the mean clock arrival, chosen
+# when the SDC is read, so the SDC is read again now that the wires are known, and the SPEF once
+# more after it, as a load set by the SDC reaches the timer only then. Read only before the SPEF,
+# this session read hold on the input-port paths at FF up to 15.6 ps above sign-off on run r05's
+# database; read again, within 0.3 ps (scripts/correlate_timing.py).
+read_sdc $flow_dir/bolgatanga.sdc
+read_spef -corner slow $out_dir/routed.spef
+read_spef -corner fast $out_dir/routed.spef
 report_clock_tree $out_dir/routed.clock.rpt
 report_slacks $out_dir/routed.slack.rpt
 
@@ -29,11 +37,10 @@ report_slacks $out_dir/routed.slack.rpt
 # (50 ps hold time) and on scan paths. Buffers would need an incremental detailed route, which
 # stopped on a connectivity error here, so cells on the short paths are swapped to the slower RVT
 # flavor instead. The flavors share their layout but for the implant layers, so no wire moves.
-# Sign-off read fast-corner hold about 4 ps below this session on run r05, so the first pass
-# repairs paths within 6 ps, keeping at least 45 ps of setup slack at 980 ps through every swapped
-# cell: the 940 ps revision needs 40. r05 swapped 586 cells, mostly flops, with a floor of 20 ps
-# and lost 39 ps of setup. A second pass takes paths still within 4 ps down to a floor of 20 ps, so
-# that no hold miss is left for want of margin.
+# The first pass repairs paths within 6 ps, keeping at least 45 ps of setup slack at 980 ps
+# through every swapped cell: the 940 ps revision needs 40. r05 swapped 586 cells, mostly flops,
+# with a floor of 20 ps and lost 39 ps of setup. A second pass takes paths still within 4 ps down
+# to a floor of 20 ps. What is left goes to the hold ECO stage (flow/hold_eco.sh).
 set swapped {}
 foreach {hold_margin setup_floor} {6.0 45.0 4.0 20.0} {
   for {set round 1} {$round <= 4} {incr round} {
