@@ -631,6 +631,22 @@ Pins
   the ISP's clock spine ends. The output stream and ``scan_out`` sit on the
   east edge, level with the output register.
 
+Placement
+  Global placement targets a local density of 0.60. The standard cells fill
+  about a third of the core area that the macros leave free, so the placer
+  keeps the logic near the memories and ports that it talks to: the
+  northeast corner beyond the estimator datapath and the strip south of the
+  input pins hold no cells, and the south band, which holds the pixel path,
+  packs at the target. On the floorplan of run r07, placement at 0.45
+  instead lengthened the wires by 12.8% (286,632 to 323,200 um at
+  placement) and took 941 more cells and 78 um2 more area in repair, for
+  the same setup slack after repair (+39.8 against +40.1 ps) and the same
+  placement estimate of the drop (VDD 0.86% against 0.87%, VSS 0.90%
+  against 0.91%). That estimate spreads the cells' power by area, so it
+  does not show the clock leaf buffers in the south band, which are the
+  worst points of the drop at sign-off. If the drop at the 940 ps power
+  comes near 3%, spreading that band is the first thing to try.
+
 Clock tree
   ``clk`` enters at the southwest corner, and the tree builder balances all
   register and memory clock pins from it. The builder places its root buffer
@@ -690,8 +706,19 @@ Timing budgets
   mean clock arrival at the block's registers, are given in the interface
   document. SLVT cells are at most 35% of all cells in both revisions, and
   the base plans at most 30%, since the ECO can touch only 4% of instances.
-  The base flow repairs against 940 ps (40 ps of setup margin) while its SDC
-  and sign-off stay at 980 ps.
+  The base flow repairs against 940 ps while its SDC and sign-off stay at
+  980 ps: placement, clock-tree and global-route repair each keep 40 ps of
+  setup margin (``repair_target`` in the flow's settings). This is the
+  plan's margin for the ECO (design review R9), and it is why the routed
+  base has about 60 ps of setup slack at 980 ps and about 20 ps at 940 ps
+  (run r06: +60.1 and +20.1 ps at SS). Its cost was measured by repairing to
+  980 ps instead on the same netlist and floorplan as run r07, through
+  global route. Synthesis and global placement came out identical, since
+  the mapping does not use the delay target. After repair at global route
+  the margin had bought 37.4 ps of setup (+37.6 against +0.2 ps at 980 ps
+  on global-route parasitics) for 335 more SLVT cells (10,123 against
+  9,788, a share of 13.4% against 13.0%), 31 more cells and 6 um2 of
+  area.
 
 ECO revision
   After netlist freeze the 980 ps database is signed off. It is then taken to

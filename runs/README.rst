@@ -111,6 +111,28 @@ fix, and ``images/`` holds the layout pictures.
      - 
      - 
      - `r06_clean_signoff.rst <r06_clean_signoff.rst>`_
+   * - r07
+     - e69df21
+     - clean ``make signoff`` with the hold ECO stage: GDS, sign-off in both modes, project checks
+     - +60.1 (SS, signoff)
+     - 0
+     - +5.3 FF, +11.7 TT, +18.0 SS (signoff), TNS 0
+     - 0
+     - 0 router; 0 judged deck markers
+     - 56.9% used
+     - 65,325
+     - `r07_base_signed_off.rst <r07_base_signed_off.rst>`_
+   * - r07, 940 ps
+     - e69df21
+     - final database timed at 940 ps
+     - +20.1 (SS), 0 endpoints fail
+     - 0
+     - +18.0 SS, +5.3 FF, 0 endpoints fail
+     - 
+     - 
+     - 
+     - 
+     - `r07_base_signed_off.rst <r07_base_signed_off.rst>`_
 
 Cell counts at each ``CURVE_ITERATIONS`` value, from synthesis of the RTL of
 commit 3a2ddb6 with only the package constant changed:

@@ -6,7 +6,7 @@
 
 From sign-off's per-endpoint slacks in mode func (timing/func/CORNER/sta.tsv) it takes the 20
 worst setup and the 20 worst hold endpoints at SS, TT and FF, times them in the flow's sessions
-(scripts/correlate_timing.tcl: variants stage, single, ordered and final), and writes
+(scripts/correlate_timing.tcl: variants stage, reread, single, ordered and final), and writes
 OUT/correlation.txt: for each corner and check, each endpoint's slack by sign-off and by each
 variant, and the largest difference of each variant from sign-off. It fails if an endpoint is
 missing from a session or a session fails.
@@ -18,7 +18,7 @@ import subprocess
 import sys
 
 CORNERS = ("SS", "TT", "FF")
-VARIANTS = ("stage", "single", "ordered", "final")
+VARIANTS = ("stage", "reread", "single", "ordered", "final")
 COUNT = 20
 
 
@@ -83,7 +83,8 @@ def main():
                             os.path.join(args.out, f"extract_{via}.log")) for via in spefs]
         for job in jobs:
             job.result()
-        sessions = [("stage", "SS")] + [(variant, corner) for variant in VARIANTS[1:] for corner in CORNERS]
+        sessions = [("stage", "SS"), ("reread", "SS")] + \
+            [(variant, corner) for variant in VARIANTS[2:] for corner in CORNERS]
         jobs = []
         for variant, corner in sessions:
             env = dict(base, CT_VARIANT=variant, CT_CORNER=corner,
@@ -110,9 +111,11 @@ def main():
                 flow[(name_variant, name_corner, check, name)] = float(value)
 
     lines = ["Flow against sign-off, mode func, 980 ps: slack in ps of sign-off's 20 worst endpoints",
-             "variants: stage = SS and FF in one session, SDC before SPEF, no via resistance;",
-             "single = one corner a session; ordered = SPEF before and after the SDC; final = ordered with",
-             "sign-off's via resistances. A dash: the variant does not time that corner.", ""]
+             "variants: stage = SS and FF in one session, SDC before SPEF, no via resistance (the flow's",
+             "stages before this change); reread = stage with the SDC read again after the SPEF (the",
+             "post-route repair now); single = one corner a session; ordered = SPEF before and after the",
+             "SDC; final = ordered with sign-off's via resistances (the hold ECO stage and the outlook).",
+             "A dash: the variant does not time that corner.", ""]
     summary = []
     for corner in CORNERS:
         for check in ("setup", "hold"):
