@@ -260,6 +260,58 @@ signoff: $(FINAL_GDS)
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The 940 ps ECO revision (signoff/bolgatanga_eco.toml): rounds on the base's final database, each in
+# eco/, each saving its own database under build/eco940/; the last round's is the revision's final.
+ECO_REV_DIR := $(BUILD)/eco940
+ECO_REV_FINAL_DIR := $(ECO_REV_DIR)/final
+ECO_REV_FINAL := $(ECO_REV_FINAL_DIR)/bolgatanga.odb
+ECO_LAST_ROUND := r0
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/bolgatanga_eco
+
+$(eval $(call content_stamp,eco_r0,eco/round0.sh flow/outlook.tcl $(FLOW_COMMON) $(SDC)))
+
+$(ECO_REV_DIR)/r0/bolgatanga.odb: $(FINAL_GDS) $(STAMPS)/eco_r0.sha
+	OPENROAD="$(OPENROAD)" eco/round0.sh $(FINAL_DIR) $(ECO_REV_DIR)/r0
+
+$(ECO_REV_FINAL): $(ECO_REV_DIR)/$(ECO_LAST_ROUND)/bolgatanga.odb
+	rm -rf $(ECO_REV_FINAL_DIR)
+	mkdir -p $(ECO_REV_FINAL_DIR)
+	cp $(addprefix $(ECO_REV_DIR)/$(ECO_LAST_ROUND)/bolgatanga,.odb .def .v .gds) $(ECO_REV_FINAL_DIR)/
+
+.PHONY: eco-revision signoff-eco signoff-eco-run eco-checks check-frozen-macros
+eco-revision: $(ECO_REV_FINAL)
+
+check-frozen-macros:
+	FM_BASE=$(FINAL_DB) FM_ECO=$(ECO_REV_FINAL) $(OPENROAD) scripts/check_frozen_macros.tcl
+
+signoff-eco-run: $(ECO_REV_FINAL)
+	$(SIGNOFF) run signoff/bolgatanga_eco.toml -j 8 --out $(ECO_SIGNOFF_OUT)
+
+# project checks on the revision's final database; the clock check's port limit does not follow the
+# period, so it holds at 940 ps as at 980
+ECO_CHECKS := check-scan check-clock check-utilization check-vt check-frozen-macros
+eco-checks: $(ECO_REV_FINAL)
+	@passed=0; failed=0; \
+	for check in $(ECO_CHECKS); do \
+	  echo "eco checks: $$check"; \
+	  if $(MAKE) --no-print-directory $$check SCAN_DB=$(ECO_REV_FINAL) SCAN_NETLIST=$(ECO_REV_FINAL_DIR)/bolgatanga.v \
+	      CLOCK_DB=$(ECO_REV_FINAL) VT_DB=$(ECO_REV_FINAL) CHECKS_DIR=$(BUILD)/checks_eco; then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "eco checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ECO_SIGNOFF_STEPS := signoff-eco-run eco-checks
+signoff-eco: $(ECO_REV_FINAL)
+	@passed=0; failed=0; \
+	for step in $(ECO_SIGNOFF_STEPS); do \
+	  echo "signoff-eco: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff-eco: $$step failed"; fi; \
+	done; \
+	echo "signoff-eco: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # Hand-off views of the final database: abstract LEF, Liberty at SS, TT and FF, SPEF and the SDC of
 # both modes. GDS and netlist come from the final stage.
 VIEWS_DIR := $(BUILD)/views

@@ -731,6 +731,13 @@ ECO revision
   The routed base's slack at 940 ps and its count of failing endpoints are
   recorded before netlist freeze.
 
+  The 4% counts against the base's placed standard cells, fillers, taps
+  and end caps aside: 75,340 in run r07, so at most 3,013 cells may be
+  added, removed, resized or moved in all rounds together. An added cell
+  and a changed cell count alike. The frozen netlist is the base's final
+  netlist, and the start of round 1 is the base's final database; round 0
+  is that database timed by sign-off at 940 ps with no change.
+
 Units
 -----
 
