@@ -5,7 +5,8 @@ Each row is a run that decided something. Timing is at the SS corner with
 maximum RC, mode ``func``, 980 ps, 30 ps setup uncertainty and 5% derates
 (10% on the macros), with ideal clocks before the tree. Cells are counted in
 the synthesized netlist. The records below the table give the cause and the
-fix, and ``images/`` holds the layout pictures.
+fix, and ``images/`` holds the layout pictures. The rounds of the 940 ps ECO
+revision are in `eco.rst <eco.rst>`_.
 
 .. list-table::
    :header-rows: 1

@@ -63,11 +63,17 @@ run r07).
 
 Open:
 
-- The 940 ps ECO revision (its sign-off configuration, rounds, the frozen
-  macro check in `scripts/check_frozen_macros.tcl`, `make signoff-eco`),
-  the hand-off package (`make handoff`) and release 1.0 have not been done.
-  On the base, the flow reads +20.1 ps of setup at 940 ps at SS and no
-  hold miss; `signoff` has not yet been run at 940 ps.
+- The 940 ps ECO revision is not signed off. Its configuration
+  (`signoff/bolgatanga_eco.toml`), round 0 (`eco/round0.sh`: the base
+  unchanged) and `make signoff-eco` exist. On round 0, `signoff` at 940 ps
+  passes 27 checks, timing, power and drop included (setup +20.1 ps at SS,
+  hold +5.3 ps at FF, TNS 0; 121.3 mW; VDD 2.51%), and fails `frozen`, which
+  refuses a final layout that is its start unchanged, and with it the
+  touched-cell goal (`runs/eco.rst`). `make signoff-eco` has not run from a
+  clean checkout.
+- The hand-off package (`make handoff`, committed LEF, Liberty and SDC with
+  `[[rebuilt]]` entries), `[[fault]]` entries for the project's checks, the
+  integration document's update and release 1.0 have not been done.
 - The design is larger than planned: 65,325 cells against about 52,000,
   mainly because the upsampler (19,900 cells) and estimator (15,400) are
   above their planned 6,000 and 12,000.
@@ -123,6 +129,7 @@ not committed.
 | `make outlook` | the final database timed at 940 ps, at SS and FF |
 | `make project-checks` | scan shift, four-state reset, clock, utilization, SLVT share and latency checks |
 | `make signoff` | everything to the GDS, then `signoff` in both modes, the project checks and the outlook |
+| `make signoff-eco` | the 940 ps ECO revision: its rounds on the base's final database, `signoff` on `signoff/bolgatanga_eco.toml`, and the project checks with the frozen-macro check |
 
 The test command, which CI runs, is `make ci`. It regenerates the cases and
 compares them with the committed ones, runs `make function`, the flow through
