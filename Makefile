@@ -209,7 +209,8 @@ check-clock:
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD) scripts/check_clock.tcl
 
 check-utilization:
-	UTIL_FLOORPLAN_DB=$(FLOORPLAN_DB) $(OPENROAD) scripts/check_utilization.tcl
+	UTIL_FLOORPLAN_DB=$(FLOORPLAN_DB) $(if $(UTIL_LATER_DBS),UTIL_LATER_DBS="$(UTIL_LATER_DBS)") \
+	  $(OPENROAD) scripts/check_utilization.tcl
 
 check-vt:
 	VT_DB=$(VT_DB) $(OPENROAD) scripts/check_vt.tcl
@@ -241,13 +242,14 @@ outlook: $(FINAL_DB)
 	  cat $(OUTLOOK_DIR)/$$corner.rpt; \
 	done
 
-# Sign-off: every stage to the GDS, then every signoff check in both modes, then the project's
-# own checks on the final database. It runs outside CI; a failing step does not stop the others.
+# Sign-off: every stage to the GDS, then every signoff check in both modes, the project's own checks
+# on the final database and the 940 ps outlook, then the same for the ECO revision (make signoff-eco
+# alone runs the ECO part). It runs outside CI; a failing step does not stop the others.
 SIGNOFF_OUT := $(BUILD)/signoff/bolgatanga
-SIGNOFF_STEPS := signoff-run project-checks outlook
+SIGNOFF_STEPS := signoff-run project-checks outlook signoff-eco-run eco-checks
 
 .PHONY: signoff signoff-run
-signoff-run: $(FINAL_GDS)
+signoff-run: $(FINAL_GDS) views-980
 	$(SIGNOFF) run signoff/bolgatanga.toml -j 8 --out $(SIGNOFF_OUT)
 
 signoff: $(FINAL_GDS)
@@ -278,24 +280,29 @@ $(ECO_REV_FINAL): $(ECO_REV_DIR)/$(ECO_LAST_ROUND)/bolgatanga.odb
 	mkdir -p $(ECO_REV_FINAL_DIR)
 	cp $(addprefix $(ECO_REV_DIR)/$(ECO_LAST_ROUND)/bolgatanga,.odb .def .v .gds) $(ECO_REV_FINAL_DIR)/
 
-.PHONY: eco-revision signoff-eco signoff-eco-run eco-checks check-frozen-macros
+.PHONY: eco-revision signoff-eco signoff-eco-run eco-checks check-frozen-macros check-eco-budget
 eco-revision: $(ECO_REV_FINAL)
 
 check-frozen-macros:
 	FM_BASE=$(FINAL_DB) FM_ECO=$(ECO_REV_FINAL) $(OPENROAD) scripts/check_frozen_macros.tcl
 
-signoff-eco-run: $(ECO_REV_FINAL)
+# touched cells within 4% of the base's, and flops, clock tree, ports, pins and outline unchanged
+check-eco-budget:
+	ECO_BASE=$(FINAL_DB) ECO_FINAL=$(ECO_REV_FINAL) $(OPENROAD) scripts/check_eco_budget.tcl
+
+signoff-eco-run: $(ECO_REV_FINAL) views-940
 	$(SIGNOFF) run signoff/bolgatanga_eco.toml -j 8 --out $(ECO_SIGNOFF_OUT)
 
 # project checks on the revision's final database; the clock check's port limit does not follow the
 # period, so it holds at 940 ps as at 980
-ECO_CHECKS := check-scan check-clock check-utilization check-vt check-frozen-macros
+ECO_CHECKS := check-scan check-clock check-utilization check-vt check-frozen-macros check-eco-budget
 eco-checks: $(ECO_REV_FINAL)
 	@passed=0; failed=0; \
 	for check in $(ECO_CHECKS); do \
 	  echo "eco checks: $$check"; \
 	  if $(MAKE) --no-print-directory $$check SCAN_DB=$(ECO_REV_FINAL) SCAN_NETLIST=$(ECO_REV_FINAL_DIR)/bolgatanga.v \
-	      CLOCK_DB=$(ECO_REV_FINAL) VT_DB=$(ECO_REV_FINAL) CHECKS_DIR=$(BUILD)/checks_eco; then \
+	      CLOCK_DB=$(ECO_REV_FINAL) VT_DB=$(ECO_REV_FINAL) CHECKS_DIR=$(BUILD)/checks_eco \
+	      UTIL_LATER_DBS="$(PLACE_DB) $(CTS_DB) $(FINAL_DB) $(ECO_REV_FINAL)"; then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "eco checks: $$passed passed, $$failed failed"; \
@@ -312,29 +319,54 @@ signoff-eco: $(ECO_REV_FINAL)
 	echo "signoff-eco: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Hand-off views of the final database: abstract LEF, Liberty at SS, TT and FF, SPEF and the SDC of
-# both modes. GDS and netlist come from the final stage.
-VIEWS_DIR := $(BUILD)/views
-VIEWS_DB ?= $(FINAL_DB)
+# Hand-off views of each revision's final database: abstract LEF, Liberty and SPEF at SS, TT and FF,
+# and the SDC of both modes. GDS and netlist come from the final stage.
 VIEWS_SESSIONS := SS:func TT:func FF:func SS:shift
-VIEWS_FILES := $(addprefix $(VIEWS_DIR)/bolgatanga,.lef .spef _SS.lib _TT.lib _FF.lib _func.sdc _shift.sdc)
+VIEWS_NAMES := .lef _SS.lib _TT.lib _FF.lib _SS.spef _TT.spef _FF.spef _func.sdc _shift.sdc
 
 $(eval $(call content_stamp,views,flow/views.tcl $(FLOW_COMMON) $(SDC)))
 
-.PHONY: views
-views: $(VIEWS_DIR)/files.txt
-
-$(VIEWS_DIR)/files.txt: $(VIEWS_DB) $(STAMPS)/views.sha
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
+# views_rule: revision (period in ps), final database
+define views_rule
+$(BUILD)/views/$(1)/files.txt: $(2) $(STAMPS)/views.sha
+	rm -rf $(BUILD)/views/$(1)
+	mkdir -p $(BUILD)/views/$(1)
 	@for session in $(VIEWS_SESSIONS); do \
-	  corner=$${session%:*}; mode=$${session#*:}; log=$(VIEWS_DIR)/$${corner}_$$mode.log; \
-	  VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode \
-	    $(OPENROAD) flow/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	  grep -h 'FLW-00' $$log | sed "s/^/views $$corner $$mode: /"; \
+	  corner=$$$${session%:*}; mode=$$$${session#*:}; log=$(BUILD)/views/$(1)/$$$${corner}_$$$$mode.log; \
+	  VIEWS_DB=$(2) VIEWS_DIR=$(BUILD)/views/$(1) VIEWS_PERIOD=$(1) VIEWS_CORNER=$$$$corner VIEWS_MODE=$$$$mode \
+	    $(OPENROAD) flow/views.tcl > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
+	  grep -h 'FLW-00' $$$$log | sed "s/^/views $(1) $$$$corner $$$$mode: /"; \
 	done
-	@missing=0; for file in $(VIEWS_FILES); do \
-	  if [ -s $$file ]; then echo "views: wrote $$file ($$(wc -c < $$file) bytes)"; \
-	  else echo "views: $$file is missing or empty"; missing=1; fi; \
-	done > $@.new; cat $@.new; test $$missing -eq 0
-	mv $@.new $@
+	@missing=0; for name in $(VIEWS_NAMES); do \
+	  file=$(BUILD)/views/$(1)/bolgatanga$$$$name; \
+	  if [ -s $$$$file ]; then echo "views $(1): wrote $$$$file ($$$$(wc -c < $$$$file) bytes)"; \
+	  else echo "views $(1): $$$$file is missing or empty"; missing=1; fi; \
+	done > $$@.new; cat $$@.new; test $$$$missing -eq 0
+	mv $$@.new $$@
+endef
+
+$(eval $(call views_rule,980,$(FINAL_DB)))
+$(eval $(call views_rule,940,$(ECO_REV_FINAL)))
+
+.PHONY: views views-980 views-940 handoff commit-views
+views-980: $(BUILD)/views/980/files.txt
+views-940: $(BUILD)/views/940/files.txt
+views: views-980 views-940
+
+# The small views of both revisions are kept in views/; signoff's rebuilt check compares them with
+# the ones just built. After a change that moves them, copy them in with make commit-views.
+COMMITTED_VIEWS := .lef _SS.lib _TT.lib _FF.lib _func.sdc _shift.sdc
+commit-views: views
+	@for revision in 980 940; do \
+	  mkdir -p views/$$revision; \
+	  for name in $(COMMITTED_VIEWS); do cp $(BUILD)/views/$$revision/bolgatanga$$name views/$$revision/; done; \
+	done
+	git status --short views
+
+# Hand-off: one folder per revision with its database, GDS, netlist, views, limits, ECO scripts,
+# runs table and a manifest of checksums.
+HANDOFF_DIR := $(BUILD)/handoff
+
+handoff: views
+	flow/handoff.sh 980 $(FINAL_DIR) $(BUILD)/views/980 signoff/bolgatanga.toml $(HANDOFF_DIR)/bolgatanga_980
+	flow/handoff.sh 940 $(ECO_REV_FINAL_DIR) $(BUILD)/views/940 signoff/bolgatanga_eco.toml $(HANDOFF_DIR)/bolgatanga_940

@@ -8,14 +8,65 @@ two pixels per cycle in and out. These notes cover what the SoC and the host
 software must do to use it. The port behaviour is specified in the interface
 document, and the formats and registers in the specification.
 
+Revisions
+---------
+
+Two revisions are delivered. The 980 ps base serves the current stepping at
+1.02 GHz, and the 940 ps ECO revision serves the next stepping at
+1.064 GHz, which eight 3840x2240 cameras need. The ECO revision is made from
+the signed-off base in timing ECO rounds, with at most 4% of the base's
+placed standard cells touched and logic, flops, macros, pins, outline and
+clock tree frozen. The base already meets every limit at 940 ps, so no
+round changed anything, and the two revisions share one layout: the same
+database, GDS and netlist, byte for byte.
+
+==================================== ===================== =====================
+figure                               980 ps base           940 ps ECO revision
+==================================== ===================== =====================
+``clk`` in mode ``func``             980 ps (1.02 GHz)     940 ps (1.064 GHz)
+input budget (45%)                   441 ps                423 ps
+output budget on ``m_axis`` (40%)    392 ps                376 ps
+sign-off configuration               ``bolgatanga``        ``bolgatanga_eco``
+setup WNS at SS                      +60.1 ps              +20.1 ps
+hold WNS at SS / FF                  +18.0 / +5.3 ps       +18.0 / +5.3 ps
+power in the workload run            118.3 mW              121.3 mW
+static drop VDD / VSS                2.42% / 1.69%         2.51% / 1.75%
+cells touched by the ECO                                   0 of 3,013 allowed
+==================================== ===================== =====================
+
+The figures are sign-off's, from run r07 for the base and from round 0 for
+the ECO revision. Only the constraints and the timing views differ between
+the two: the SDC of mode ``func`` and the three Liberty models. Mode
+``shift`` is the same in both.
+
 Clock and reset
 ---------------
 
 The block has one clock, ``clk``, and one synchronous active-low reset,
 ``rst_n``. Both pins sit within 10 um of the southwest corner of the block,
 where the ISP's clock spine ends, and the block's own clock root is placed at
-that corner. The clock tree inside the block has at most 350 ps of insertion
-delay, which the ISP's other stages match.
+that corner.
+
+Port budgets count from the mean clock arrival at the block's registers, so
+the neighbouring stages must see the clock with that insertion delay. The
+table gives the arrivals on the extracted final layout with a
+``BUFx4_ASAP7_75t_L`` driving ``clk``, as the SDC assumes (``make
+check-clock``, run r07). Both revisions have the same tree.
+
+====== ============ ========= ======= =========================
+corner mean arrival insertion skew    port registers, from mean
+====== ============ ========= ======= =========================
+SS     262.1 ps     297.1 ps  62.3 ps within 21.9 ps
+TT     209.7 ps     242.8 ps  56.5 ps within 18.2 ps
+FF     183.5 ps     215.8 ps  54.4 ps within 16.8 ps
+====== ============ ========= ======= =========================
+
+The limits are 350 ps of insertion, 80 ps of skew, and port registers within
+5% of the period of the mean (49 ps at 980 ps, 47 ps at 940 ps). The
+Liberty models leave the clock's driving cell out, because the SoC times
+its own driver, so their arcs start at the ``clk`` pin with no slew. At a
+sample register this takes 20 ps off the arrival at SS (255.2 against
+275.5 ps) and 8 ps at FF.
 
 ``rst_n`` must be driven synchronously to ``clk`` and held low for at least
 4 cycles with the clock running. After it rises, ``s_axis_tready`` comes up
@@ -26,13 +77,14 @@ contents but marks both map banks invalid.
 Port timing
 -----------
 
-The port budgets in the interface document, section Ports, are the delay
-outside the block as a share of the period, counted from the mean clock
-arrival at this block's registers. The neighbouring stages must therefore see
-the clock with the same insertion delay as this block. As an example, the
-blend stage gets 40% of the period (392 ps at 980 ps) from that mean arrival
-for the wire and its own input logic up to its first register. The budgets
+The budgets are given in the interface document, section Ports. The input
+stream, ``s_axis_tready``, ``rst_n`` and the scan inputs get 45% of the
+period outside the block, and ``m_axis`` and ``scan_out`` 40%, each counted
+from the mean clock arrival above. For example, the blend stage gets 40% of
+the period (392 ps at 980 ps, 376 ps at 940 ps) from that mean arrival for
+the wire and its own input logic up to its first register. The budgets
 assume a ``BUFx4_ASAP7_75t_L`` driving each input and 10 fF on each output.
+In mode ``shift`` every port has 40% of 10 ns. Minimum delays are 0.
 
 Blend stage
 -----------
@@ -56,9 +108,37 @@ Scan
 ``scan_en`` and ``scan_in[7:0]`` are on the west edge and ``scan_out[7:0]``
 on the east edge. Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds
 it at 1 with ``clk`` at 10 ns (100 MHz), which also opens every clock gate.
-There are eight chains, and since the flops shift through their inverting
-output the chains invert. The chains are stitched after global placement, so
-the RTL and the synthesized netlist tie ``scan_out`` to 0.
+The chains are stitched by location after global placement, so the RTL and
+the synthesized netlist tie ``scan_out`` to 0.
+
+=================== =============================================
+chains              8, from ``scan_in[n]`` to ``scan_out[n]``
+flops per chain     931 (7,448 in all)
+shifts for a load   931
+polarity            inverting
+=================== =============================================
+
+The flops shift through their inverting output, so ``scan_out[n]`` gives the
+inverse of the bit that entered chain n 931 shifts earlier. ``make
+check-scan`` shifts a pattern through every chain of the final netlist and
+checks each flop's place in its chain.
+
+Power
+-----
+
+The supplies ``VDD`` and ``VSS`` are M9 straps, which are the LEF's supply
+pins. Signals use M1 to M7, and M8 and M9 carry only power. The static drop
+was computed with the SoC's bumps over the block taken as VDD and VSS each
+on a 50 um grid, offset by 25 um, with 16 um pads, and the grid fed at four
+points on the rail's M9 strap under each pad. The feed points are listed in
+``signoff/bolgatanga.power.toml``, generated by ``flow/power_sources.tcl``
+from the floorplan. Each 256x64 memory draws 3 mW and the 2048x39 5 mW at
+full access, and the logic draws what the workload run gives at the typical
+corner.
+
+The block's limit is 3% per rail, and it uses at most 2.51% (VDD at
+940 ps). The drop in the SoC's grid and package above the M9 pins comes on
+top, so the SoC's own budget must leave the block its 3%.
 
 Programming rules
 -----------------
@@ -119,25 +199,62 @@ counter            counts                                           usual cause
 Pixels outside a frame, past the width or in a frame without valid maps pass
 with ``a = 0``, that is unchanged.
 
-Hand-off views
---------------
+Hand-off
+--------
 
-make builds the hand-off views, and they are listed here as they become
-available. Today none of them is built beyond the synthesized netlist and the
-placed database.
+``make handoff`` writes one folder for each revision,
+``build/handoff/bolgatanga_980`` and ``build/handoff/bolgatanga_940``. Each
+has a ``MANIFEST.txt`` that lists every file with its size and SHA-256, and
+a ``SHA256SUMS`` for ``sha256sum -c``.
 
-=================================== ==============================================
-view                                status
-=================================== ==============================================
-synthesized netlist                 ``make synth``, before scan flop insertion
-placed database                     ``make place``
-routed databases (980 and 940 ps)   not built yet
-GDS                                 not built yet
-LEF                                 not built yet
-Liberty                             not built yet
-SPEF                                not built yet
-SDC                                 not built yet
-ECO scripts                         not built yet
-=================================== ==============================================
+=================================== ================================================
+file                                contents
+=================================== ================================================
+``layout/bolgatanga.odb``, ``.def`` routed and filled database
+``layout/bolgatanga.gds``           GDS of the final layout
+``layout/bolgatanga.v``             final netlist, with scan and hold buffers
+``views/bolgatanga.lef``            abstract, signal pins on M4, supply pins on M9
+``views/bolgatanga_SS.lib``, TT, FF timing models, one corner a session, without
+                                    the clock's driving cell
+``views/bolgatanga_SS.spef``, TT,   parasitics extracted with sign-off's via
+FF                                  resistances
+``views/bolgatanga_func.sdc``,      constraints as read, port delays' reference pin
+``_shift.sdc``                      resolved
+``signoff/``                        limits, bump feed points and the revision's
+                                    sign-off configuration
+``scripts/``                        hold ECO stage, outlook timing and ECO rounds
+``runs/``                           runs table, ECO rounds and sign-off's record
+=================================== ================================================
 
-The block is not signed off yet.
+ASAP7 has one set of extraction rules, so the three SPEF files hold the same
+parasitics, and each corner differs by its Liberty. The LEF, Liberty and SDC
+of both revisions are also kept in the repository under ``views/980`` and
+``views/940``, and sign-off checks that a rebuild gives the same files.
+
+Rebuilding
+----------
+
+Each of these works from a clean checkout:
+
+* ``make signoff`` builds both revisions from synthesis to GDS, then runs
+  sign-off on each, the project checks and the 940 ps outlook. It takes
+  about 3.5 hours on eight threads.
+* ``make signoff-eco`` runs the ECO revision's part, building the base
+  first if needed.
+* ``make handoff`` writes the two hand-off folders.
+* ``make commit-views`` copies the rebuilt LEF, Liberty and SDC into
+  ``views/`` after a change that moves them.
+
+The flow runs on eight threads, and its results repeat exactly only at a
+fixed thread count.
+
+Reading the runs table
+----------------------
+
+``runs/README.rst`` has one row per run: the stage reached, setup WNS and
+TNS, hold WNS, global-route overflow, DRC markers and area. The record of
+each run that decided something sits beside it, and ``runs/eco.rst`` lists
+the ECO rounds with WNS and TNS per mode and corner and the cells changed
+by kind. ``runs/signoff.csv`` is sign-off's own record of the main figures
+of each configuration. Every figure quoted here and in the README names the
+run that made it.

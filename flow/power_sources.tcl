@@ -1,4 +1,4 @@
-# Supply feed points under the SoC's bumps, printed as [power] sources for signoff/bolgatanga.toml
+# Supply feed points under the SoC's bumps, printed as [power] sources for signoff/bolgatanga.power.toml
 #
 # FLOORPLAN_DB=build/floorplan/bolgatanga.odb openroad -no_init -no_splash -exit flow/power_sources.tcl
 
