@@ -44,7 +44,7 @@ if [ -n "$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then
 fi
 (
   cd "$out"
-  find . -type f ! -name SHA256SUMS ! -name MANIFEST.txt | sed 's|^\./||' | LC_ALL=C sort > .files
+  find . -type f ! -name SHA256SUMS ! -name MANIFEST.txt ! -name .files | sed 's|^\./||' | LC_ALL=C sort > .files
   xargs -d '\n' sha256sum < .files > SHA256SUMS
   {
     echo "Bolgatanga-LLE hand-off, $period ps revision"
