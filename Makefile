@@ -249,8 +249,9 @@ SIGNOFF_OUT := $(BUILD)/signoff/bolgatanga
 SIGNOFF_STEPS := signoff-run project-checks outlook signoff-eco-run eco-checks
 
 .PHONY: signoff signoff-run
+# SIGNOFF_FLAGS and SIGNOFF_ECO_FLAGS pass --release or --record to the two runs.
 signoff-run: $(FINAL_GDS) views-980
-	$(SIGNOFF) run signoff/bolgatanga.toml -j 8 --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/bolgatanga.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 signoff: $(FINAL_GDS)
 	@passed=0; failed=0; \
@@ -291,7 +292,7 @@ check-eco-budget:
 	ECO_BASE=$(FINAL_DB) ECO_FINAL=$(ECO_REV_FINAL) $(OPENROAD) scripts/check_eco_budget.tcl
 
 signoff-eco-run: $(ECO_REV_FINAL) views-940
-	$(SIGNOFF) run signoff/bolgatanga_eco.toml -j 8 --out $(ECO_SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/bolgatanga_eco.toml -j 8 $(SIGNOFF_ECO_FLAGS) --out $(ECO_SIGNOFF_OUT)
 
 # project checks on the revision's final database; the clock check's port limit does not follow the
 # period, so it holds at 940 ps as at 980

@@ -40,3 +40,41 @@ built = "build/views/980/bolgatanga_*.lib"
 [[rebuilt]]
 committed = "views/980/bolgatanga_*.sdc"
 built = "build/views/980/bolgatanga_*.sdc"
+
+# Faults of the project's own checks, each planted in a copy of the build. The build folder is
+# far over 3 GB, so every built file over 1 MB that a fault reads is listed under needs.
+[[fault]]
+name = "swapped_scan_inputs"
+build = "openroad -no_init -no_splash -exit tests/faults/swap_scan_inputs.tcl"
+command = "make check-scan"
+says = "chain 0: ends at 'scan_out[1]'"
+needs = ["build/final/bolgatanga.odb", "build/final/bolgatanga.v"]
+
+[[fault]]
+name = "weak_clock_leaf"
+build = "openroad -no_init -no_splash -exit tests/faults/weak_clock_leaf.tcl"
+command = "make check-clock"
+says = "clock SS: FAIL, insertion over 350.0 ps, skew over 80.0 ps"
+needs = ["build/final/bolgatanga.odb"]
+
+[[fault]]
+name = "wide_outline"
+build = "openroad -no_init -no_splash -exit tests/faults/wide_outline.tcl"
+command = "make check-utilization"
+says = "check-utilization: FAIL, floorplan utilization"
+needs = ["build/floorplan/bolgatanga.odb"]
+
+[[fault]]
+name = "slvt_swap"
+build = "openroad -no_init -no_splash -exit tests/faults/slvt_swap.tcl"
+command = "make check-vt"
+says = "check-vt: FAIL, SLVT"
+needs = ["build/final/bolgatanga.odb"]
+
+# The cases are regenerated for six iterations, so the bench passes and only the latency check fails.
+[[fault]]
+name = "long_pixel_path"
+patch = "tests/faults/long_pixel_path.patch"
+build = "make cases"
+command = "make check-latency"
+says = "check-latency: FAIL, CURVE_ITERATIONS 6, latency 3*6+2 = 20 cycles (limit 18)"

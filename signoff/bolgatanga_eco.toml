@@ -66,3 +66,19 @@ built = "build/views/940/bolgatanga_*.lib"
 [[rebuilt]]
 committed = "views/940/bolgatanga_*.sdc"
 built = "build/views/940/bolgatanga_*.sdc"
+
+# A macro of the revision's final database moved by 0.27 um, in place
+[[fault]]
+name = "moved_macro"
+build = "env FAULT_IN=build/eco940/final/bolgatanga.odb FAULT_OUT=build/eco940/final/bolgatanga.odb openroad -no_init -no_splash -exit tests/faults/move_macro.tcl"
+command = "make check-frozen-macros"
+says = "check-frozen-macros: FAIL, 1 differences from the base"
+needs = ["build/final/bolgatanga.odb", "build/eco940/final/bolgatanga.odb"]
+
+# 3,100 cells swapped to RVT in the revision's final database, over the budget of 3,013
+[[fault]]
+name = "touched_cells"
+build = "env FAULT_IN=build/eco940/final/bolgatanga.odb FAULT_OUT=build/eco940/final/bolgatanga.odb openroad -no_init -no_splash -exit tests/faults/touch_cells.tcl"
+command = "make check-eco-budget"
+says = "3100 cells touched, over the budget of 3013"
+needs = ["build/final/bolgatanga.odb", "build/eco940/final/bolgatanga.odb"]
