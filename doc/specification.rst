@@ -738,6 +738,13 @@ ECO revision
   netlist, and the start of round 1 is the base's final database; round 0
   is that database timed by sign-off at 940 ps with no change.
 
+  A round repairs only what fails at 940 ps, and a class that passes is not
+  touched. If nothing fails, round 0 is the revision, and it shares the
+  base's layout. The touched cells, flops, clock tree, ports, pins, outline
+  and macros are then compared with the base by the project's own checks
+  (``make check-eco-budget`` and ``make check-frozen-macros``), since
+  sign-off's frozen table judges only a layout that differs from its start.
+
 Units
 -----
 
