@@ -249,7 +249,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/bolgatanga
 SIGNOFF_STEPS := signoff-run project-checks outlook signoff-eco-run eco-checks
 
 .PHONY: signoff signoff-run
-# SIGNOFF_FLAGS and SIGNOFF_ECO_FLAGS pass --release or --record to the two runs.
+# SIGNOFF_FLAGS and SIGNOFF_ECO_FLAGS pass --release or --record (one of them a run) to the two runs.
 signoff-run: $(FINAL_GDS) views-980
 	$(SIGNOFF) run signoff/bolgatanga.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 

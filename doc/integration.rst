@@ -238,7 +238,7 @@ Each of these works from a clean checkout:
 
 * ``make signoff`` builds both revisions from synthesis to GDS, then runs
   sign-off on each, the project checks and the 940 ps outlook. It takes
-  about 3.5 hours on eight threads.
+  about four hours on eight threads.
 * ``make signoff-eco`` runs the ECO revision's part, building the base
   first if needed.
 * ``make handoff`` writes the two hand-off folders.

@@ -134,6 +134,17 @@ revision are in `eco.rst <eco.rst>`_.
      - 
      - 
      - `r07_base_signed_off.rst <r07_base_signed_off.rst>`_
+   * - r08
+     - df8e839
+     - clean ``make signoff`` and ``make handoff``, both revisions; base ``--release``
+     - +60.1 at 980 ps, +20.1 at 940 ps (SS, signoff)
+     - 0
+     - +5.3 FF, +11.7 TT, +18.0 SS (signoff), TNS 0
+     - 0
+     - 0 router; 0 judged deck markers
+     - 56.9% used
+     - 65,325
+     - `r08_release.rst <r08_release.rst>`_
 
 Cell counts at each ``CURVE_ITERATIONS`` value, from synthesis of the RTL of
 commit 3a2ddb6 with only the package constant changed:

@@ -29,9 +29,9 @@ project's own checks stand in: `make check-eco-budget` counts the touched
 cells and compares flops, clock tree, ports, pins and outline with the base,
 and `make check-frozen-macros` compares the macros.
 
-Figures come from run r07 (one clean `make signoff`, commit e69df21) for the
-base and from round 0 for the ECO revision, both checked again by run r08
-(see the release section).
+Figures come from run r08 (commit df8e839, see the release section), which
+rebuilt both revisions from a clean checkout and gave exactly the figures of
+run r07 for the base and of round 0 for the ECO revision.
 
 | target | specification | 980 ps base | 940 ps ECO revision | where |
 |---|---|---|---|---|
@@ -108,7 +108,22 @@ Open:
 
 ## Release 1.0
 
-@@RELEASE@@
+Release 1.0 is the commit tagged `v1.0`. Its sources and flow are those of
+commit df8e839, from which run r08 rebuilt both revisions in a fresh clone
+with an empty build folder on eight threads (`runs/r08_release.rst`). The
+commits after df8e839 add only the records of that run. The final database
+and netlist of run r08 are byte for byte those of run r07.
+
+- 980 ps base: `signoff run signoff/bolgatanga.toml --release` ended
+  SIGNOFF PASS, 31 checks passed (`faults` 5 of 5, `rebuilt` 6 of 6,
+  `record` 16 of 16) and 3 had nothing to judge (frozen, antenna, levels).
+- 940 ps ECO revision: `signoff run signoff/bolgatanga_eco.toml --record`
+  ended SIGNOFF OPEN, 29 checks passed and `frozen` and `goals` open on
+  their `tool:` rows. `--release`, which allows nothing open, ended SIGNOFF
+  FAIL on those two alone (30 passed, in the r07 clone on the same layout).
+  The revision is delivered, but it is not signed off.
+- `make handoff` wrote both hand-off folders. Their manifests are kept in
+  `runs/r08_handoff_980.txt` and `runs/r08_handoff_940.txt`.
 
 ## RTL freeze
 
@@ -159,5 +174,7 @@ not committed.
 The test command, which CI runs, is `make ci`. It regenerates the cases and
 compares them with the committed ones, runs `make function`, the flow through
 placement, `make early` and `make check-floorplan`, and ends with a line that
-counts the steps passed and failed. `make signoff` runs outside CI and took
-2 h 56 min on eight threads in run r07.
+counts the steps passed and failed. `make signoff` runs outside CI. In run
+r08 on eight threads the stages to the GDS took 2 h 20 min, the sign-off steps
+of both revisions 61 minutes, and the base's sign-off run, made beside them,
+29 minutes, so one pass takes about four hours.
