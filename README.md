@@ -111,8 +111,8 @@ Open:
 Release 1.0 is the commit tagged `v1.0`. Its sources and flow are those of
 commit df8e839, from which run r08 rebuilt both revisions in a fresh clone
 with an empty build folder on eight threads (`runs/r08_release.rst`). The
-commits after df8e839 add only the records of that run. The final database
-and netlist of run r08 are byte for byte those of run r07.
+commits after df8e839 change only records, documents and comments. The
+final database and netlist of run r08 are byte for byte those of run r07.
 
 - 980 ps base: `signoff run signoff/bolgatanga.toml --release` ended
   SIGNOFF PASS, 31 checks passed (`faults` 5 of 5, `rebuilt` 6 of 6,
