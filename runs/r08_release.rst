@@ -78,10 +78,19 @@ manifests are kept as ``r08_handoff_980.txt`` and ``r08_handoff_940.txt``.
 The database, DEF, GDS and netlist have the same checksums in both
 revisions. The views, the SDC and the configuration differ.
 
-Not run
--------
+make signoff-eco
+----------------
 
-``make signoff-eco`` was not run as a command of its own in this clone.
-Its steps (round 0, ``signoff`` on the revision, the project checks) ran as
-part of ``make signoff``, which builds the base first, as ``make
-signoff-eco`` does.
+``make signoff-eco`` then ran as a command of its own in the same clone, at
+commit f66f88d, with every stage current. It took 33 minutes and ended
+``signoff-eco: 2 passed, 0 failed``:
+
+.. code-block:: none
+
+   SIGNOFF OPEN bolgatanga_eco (not signed off): 30 passed; open: frozen, goals; not applicable: antenna, levels
+   eco checks: 6 passed, 0 failed
+
+This time ``record`` compared the revision's figures with the committed rows
+and passed 16 of 16. It did not rebuild the base, which ``make signoff`` had
+built in the same clone. A ``make signoff-eco`` from a fresh clone would
+build it first and take about 3 hours.

@@ -121,7 +121,9 @@ final database and netlist of run r08 are byte for byte those of run r07.
   ended SIGNOFF OPEN, 29 checks passed and `frozen` and `goals` open on
   their `tool:` rows. `--release`, which allows nothing open, ended SIGNOFF
   FAIL on those two alone (30 passed, in the r07 clone on the same layout).
-  The revision is delivered, but it is not signed off.
+  `make signoff-eco`, run on its own afterwards, ended the same way with
+  30 passed, `record` included, and its six project checks passing. The
+  revision is delivered, but it is not signed off.
 - `make handoff` wrote both hand-off folders. Their manifests are kept in
   `runs/r08_handoff_980.txt` and `runs/r08_handoff_940.txt`.
 
