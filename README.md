@@ -78,9 +78,9 @@ fill and the hand-off views, the power grid (drop and DRC), sign-off of the
 layout at 940 ps, the hand-off package, and the project's own checks (scan
 shift through all eight chains on the final netlist, four-state reset, clock
 insertion, skew and port registers at every corner, utilization, SLVT share,
-latency, the frozen macros and the ECO budget). Each project check has a
-`[[fault]]` entry that makes it fail, so `signoff`'s `faults` check judges
-them.
+latency, the frozen macros and the ECO budget). Each of these but the reset
+check has a `[[fault]]` entry that makes it fail, so `signoff`'s `faults`
+check judges them.
 
 Open:
 
