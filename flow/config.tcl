@@ -2,7 +2,18 @@
 
 # timing
 set clock_period 980.0
-set repair_target 940.0
+# Setup margins beyond the SDC's uncertainty and derates, from run r07's stage figures. The repaired
+# tree read +40.4 ps and the final database +60.1 ps after a global-route repair that had found
+# -20.6 ps and left +37.6 ps, so placement parasitics read about 38 ps optimistic against the
+# final database and global-route parasitics about 22 ps pessimistic.
+set setup_margin_place 0.0
+set setup_margin_cts 40.0
+set setup_margin_route 0.0
+# Detailed routing starts only within this distance of the period at global route.
+set route_stop_slack -20.0
+# Hold repair keeps this much setup slack at the base period wherever another fix exists, so the
+# 940 ps revision's timing ECO never has to undo a hold fix.
+set hold_setup_floor 45.0
 # Results repeat exactly only at a fixed thread count; BOLGATANGA_THREADS is for trial runs beside
 # another build.
 set thread_count 8

@@ -293,11 +293,13 @@ report_clock_tree $out_dir/tree_built.clock.rpt
 report_slacks $out_dir/tree_built.slack.rpt
 
 # timing repair
-repair_timing -setup -setup_margin [expr {$clock_period - $repair_target}]
+repair_timing -setup -setup_margin $setup_margin_cts
 
 # Hold is repaired with scan_en released, so that the shift paths from QN to SI are fixed as well.
-# The SRAM pins need about 50 ps of hold, at both corners.
+# The SRAM pins need about 50 ps of hold, at both corners. The first pass keeps the setup floor,
+# and the second repairs what is left at the cost of setup slack.
 unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5.0 -setup_margin $hold_setup_floor
 repair_timing -hold -hold_margin 5.0
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

@@ -37,9 +37,7 @@ detailed_placement
 estimate_parasitics -placement
 report_stage repaired
 
-# Timing repair aims at the ECO revision's clock, so the base keeps that margin while
-# the constraints and sign-off stay at the base period.
-repair_timing -setup -setup_margin [expr {$clock_period - $repair_target}]
+repair_timing -setup -setup_margin $setup_margin_place
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -80,9 +78,9 @@ if {![dict size $failing]} {
   puts $handle "  none"
 }
 set short [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-  -slack_max [expr {$clock_period - $repair_target}]]]
+  -slack_max $setup_margin_cts]]
 puts $handle ""
-puts $handle "endpoints with less than [expr {$clock_period - $repair_target}] ps of slack: $short"
+puts $handle "endpoints with less than $setup_margin_cts ps of slack: $short"
 close $handle
 puts [exec cat $out_dir/units.rpt]
 

@@ -32,11 +32,12 @@ report_slacks $out_dir/global.slack.rpt
 
 # repair on global-route parasitics
 repair_design
-repair_timing -setup -setup_margin [expr {$clock_period - $repair_target}]
+repair_timing -setup -setup_margin $setup_margin_route
 # Run r05 lost about 8 ps of fast-corner hold between global-route and extracted parasitics, so hold
 # is repaired here with 10 ps in hand. The shift paths from QN to SI, which gain most, have no setup
 # path in func.
 unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10.0 -setup_margin $hold_setup_floor
 repair_timing -hold -hold_margin 10.0
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
@@ -49,10 +50,10 @@ report_slacks $out_dir/repaired.slack.rpt
 report_design_area
 write_db $out_dir/global.odb
 
-# Detailed routing is the long step, so a run that misses setup by more than the repair margin
-# stops here for a look at the reports instead.
+# Detailed routing is the long step, so a run that misses setup by more than global route's
+# pessimism stops here for a look at the reports instead.
 set setup_slack [sta::worst_slack -corner slow -max]
-if {$setup_slack < -[expr {$clock_period - $repair_target}]} {
+if {$setup_slack < $route_stop_slack} {
   utl::error FLW 40 [format "setup slack %.1f ps at global route, detailed routing not started" $setup_slack]
 }
 

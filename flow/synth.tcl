@@ -86,7 +86,7 @@ foreach lib [concat $slow_libs $macro_libs] {
   lappend liberty_args -liberty $lib
 }
 # Fanout buffering is left to placement, since ABC builds buffer chains that it cannot see across units.
-abc -D $repair_target -script $flow_dir/abc.script \
+abc -D $clock_period -script $flow_dir/abc.script \
   {*}$liberty_args {*}$dont_use_args -constr $out_dir/abc.constr
 splitnets
 opt_clean -purge
