@@ -84,10 +84,25 @@ if {$corner eq "SS"} {
   set sdc_file $out_dir/bolgatanga_$mode.sdc
   write_sdc -no_timestamp $sdc_file
   set handle [open $sdc_file]
-  set sdc [read $handle]
+  set lines [split [read -nonewline $handle] \n]
   close $handle
+  # write_sdc lists the per-macro derates in hash order, which changed between two runs on the same
+  # database, so each run of derate lines is sorted. Every line sets its own object and edge, so the
+  # order carries no meaning.
+  set sorted {}
+  set derates {}
+  foreach line $lines {
+    if {[string match "set_timing_derate *" $line]} {
+      lappend derates $line
+      continue
+    }
+    lappend sorted {*}[lsort $derates] $line
+    set derates {}
+  }
+  lappend sorted {*}[lsort $derates]
   set handle [open $sdc_file w]
-  puts -nonewline $handle "# $generated, mode $mode\n$sdc"
+  puts $handle "# $generated, mode $mode"
+  puts $handle [join $sorted \n]
   close $handle
 }
 if {$mode ne "func"} {
