@@ -265,16 +265,22 @@ signoff: $(FINAL_GDS)
 
 # The 940 ps ECO revision (signoff/bolgatanga_eco.toml): rounds on the base's final database, each in
 # eco/, each saving its own database under build/eco940/; the last round's is the revision's final.
+# Round 0 is the base timed at 940 ps, and its hold margins bind every later round.
 ECO_REV_DIR := $(BUILD)/eco940
 ECO_REV_FINAL_DIR := $(ECO_REV_DIR)/final
 ECO_REV_FINAL := $(ECO_REV_FINAL_DIR)/bolgatanga.odb
-ECO_LAST_ROUND := r0
+ECO_LAST_ROUND := r1
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/bolgatanga_eco
+ECO_TIMING := eco/timing.tcl eco/summary.sh $(FLOW_COMMON) $(SDC)
 
-$(eval $(call content_stamp,eco_r0,eco/round0.sh flow/outlook.tcl $(FLOW_COMMON) $(SDC)))
+$(eval $(call content_stamp,eco_r0,eco/round0.sh $(ECO_TIMING)))
+$(eval $(call content_stamp,eco_r1,eco/round1.sh eco/vt_swap.tcl flow/gds.py $(ECO_TIMING)))
 
 $(ECO_REV_DIR)/r0/bolgatanga.odb: $(FINAL_GDS) $(STAMPS)/eco_r0.sha
 	OPENROAD="$(OPENROAD)" eco/round0.sh $(FINAL_DIR) $(ECO_REV_DIR)/r0
+
+$(ECO_REV_DIR)/r1/bolgatanga.odb: $(ECO_REV_DIR)/r0/bolgatanga.odb $(STAMPS)/eco_r1.sha
+	OPENROAD="$(OPENROAD)" eco/round1.sh $(ECO_REV_DIR)/r0 $(ECO_REV_DIR)/r0 $(ECO_REV_DIR)/r1
 
 $(ECO_REV_FINAL): $(ECO_REV_DIR)/$(ECO_LAST_ROUND)/bolgatanga.odb
 	rm -rf $(ECO_REV_FINAL_DIR)
