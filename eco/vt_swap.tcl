@@ -147,23 +147,34 @@ utl::info FLW 145 [format "before: %s, %d endpoints below %.1f ps" [setup_summar
 set swapped {}
 set skipped_hold 0
 for {set iteration 1} {$iteration <= 60} {incr iteration} {
-  # The paths are read in full before any swap, since a swap invalidates them.
-  set candidates {}
+  # The paths are copied out in full before anything else is asked of the timer, since a swap or a
+  # further query can free them.
+  set copies {}
   foreach path [short_paths] {
-    # A path starts at the launching flop's output, whose stage delay counts from its clock pin.
-    set stages {}
-    set previous ""
+    set points {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
-      if {$previous eq "" && ![$pin is_top_level_port]} {
-        set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
+      set output [expr {![$pin is_top_level_port] && [get_property $pin direction] eq "output"}]
+      lappend points [list [get_full_name $pin] $output [get_property $point arrival]]
+    }
+    lappend copies $points
+  }
+
+  # A path starts at the launching flop's output, whose stage delay counts from its clock pin.
+  set candidates {}
+  foreach points $copies {
+    set stages {}
+    set previous ""
+    foreach point $points {
+      lassign $point name output arrival
+      if {$previous eq "" && $output} {
+        set clock_pin [get_pins -quiet [file dirname $name]/CLK]
         if {[llength $clock_pin]} {
           set previous [get_property $clock_pin arrival_max_rise]
         }
       }
-      if {$previous ne "" && ![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
-        lappend stages [list [get_full_name $pin] [expr {$arrival - $previous}]]
+      if {$previous ne "" && $output} {
+        lappend stages [list $name [expr {$arrival - $previous}]]
       }
       set previous $arrival
     }
