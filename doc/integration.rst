@@ -13,12 +13,14 @@ Revisions
 
 Two revisions are delivered. The 980 ps base serves the current stepping at
 1.02 GHz, and the 940 ps ECO revision serves the next stepping at
-1.064 GHz, which eight 3840x2240 cameras need. The ECO revision is made from
-the signed-off base in timing ECO rounds, with at most 4% of the base's
-placed standard cells touched and logic, flops, macros, pins, outline and
-clock tree frozen. The base already meets every limit at 940 ps, so no
-round changed anything, and the two revisions share one layout: the same
-database, GDS and netlist, byte for byte.
+1.064 GHz, which eight 3840x2240 cameras need. The base is implemented and
+signed off at 980 ps. The ECO revision is made from it in timing ECO rounds
+on the routed database, with at most 4% of the base's placed standard cells
+touched and logic, flops, macros, pins, outline and clock tree frozen. One
+round of 82 threshold swaps brought it to 940 ps. A swap changes only a
+cell's implant layers, so both revisions have the same placement, wires,
+pins and clock tree, and their GDS differ only in the flavor of those 82
+cells.
 
 ==================================== ===================== =====================
 figure                               980 ps base           940 ps ECO revision
@@ -27,17 +29,18 @@ figure                               980 ps base           940 ps ECO revision
 input budget (45%)                   441 ps                423 ps
 output budget on ``m_axis`` (40%)    392 ps                376 ps
 sign-off configuration               ``bolgatanga``        ``bolgatanga_eco``
-setup WNS at SS                      +60.1 ps              +20.1 ps
-hold WNS at SS / FF                  +18.0 / +5.3 ps       +18.0 / +5.3 ps
-power in the workload run            118.3 mW              121.3 mW
+setup WNS at SS                      +23.5 ps              +2.4 ps
+hold WNS at SS / FF                  +17.6 / +5.7 ps       +17.6 / +5.7 ps
+power in the workload run            118.3 mW              121.2 mW
 static drop VDD / VSS                2.42% / 1.69%         2.51% / 1.75%
-cells touched by the ECO                                   0 of 3,013 allowed
+cells touched by the ECO                                   82 of 3,012 allowed
 ==================================== ===================== =====================
 
-The figures are sign-off's, from run r07 for the base and from round 0 for
-the ECO revision. Only the constraints and the timing views differ between
-the two: the SDC of mode ``func`` and the three Liberty models. Mode
-``shift`` is the same in both.
+The figures are sign-off's, from run r09 for the base and from round 1 for
+the ECO revision. Between the two, the constraints and timing views differ
+(the SDC of mode ``func`` and the three Liberty models), and so do the
+database, GDS and netlist in the 82 swapped cells. Mode ``shift`` is the
+same in both.
 
 Clock and reset
 ---------------
@@ -51,22 +54,22 @@ Port budgets count from the mean clock arrival at the block's registers, so
 the neighbouring stages must see the clock with that insertion delay. The
 table gives the arrivals on the extracted final layout with a
 ``BUFx4_ASAP7_75t_L`` driving ``clk``, as the SDC assumes (``make
-check-clock``, run r07). Both revisions have the same tree.
+check-clock``, run r09). Both revisions have the same tree.
 
 ====== ============ ========= ======= =========================
 corner mean arrival insertion skew    port registers, from mean
 ====== ============ ========= ======= =========================
-SS     262.1 ps     297.1 ps  62.3 ps within 21.9 ps
-TT     209.7 ps     242.8 ps  56.5 ps within 18.2 ps
-FF     183.5 ps     215.8 ps  54.4 ps within 16.8 ps
+SS     262.2 ps     297.6 ps  63.4 ps within 22.2 ps
+TT     209.7 ps     243.1 ps  57.1 ps within 18.4 ps
+FF     183.4 ps     216.2 ps  54.9 ps within 16.9 ps
 ====== ============ ========= ======= =========================
 
 The limits are 350 ps of insertion, 80 ps of skew, and port registers within
 5% of the period of the mean (49 ps at 980 ps, 47 ps at 940 ps). The
 Liberty models leave the clock's driving cell out, because the SoC times
 its own driver, so their arcs start at the ``clk`` pin with no slew. At a
-sample register this takes 20 ps off the arrival at SS (255.2 against
-275.5 ps) and 8 ps at FF.
+sample register this takes 20 ps off the arrival at SS (254.2 against
+274.6 ps) and 8 ps at FF.
 
 ``rst_n`` must be driven synchronously to ``clk`` and held low for at least
 4 cycles with the clock running. After it rises, ``s_axis_tready`` comes up
@@ -237,8 +240,9 @@ Rebuilding
 Each of these works from a clean checkout:
 
 * ``make signoff`` builds both revisions from synthesis to GDS, then runs
-  sign-off on each, the project checks and the 940 ps outlook. It takes
-  about four hours on eight threads.
+  sign-off on each, the project checks and the 940 ps outlook. On eight
+  threads the stages to the GDS take about 2 h 10 min, the ECO rounds
+  10 minutes, the views 20 minutes and the sign-off steps 78 minutes.
 * ``make signoff-eco`` runs the ECO revision's part, building the base
   first if needed.
 * ``make handoff`` writes the two hand-off folders.

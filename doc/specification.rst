@@ -585,8 +585,9 @@ Outline and macros
   (run r06; 8,757 in run r05) and 13,218 um2 of macros (by LEF) give a core
   of 183.60 x 220.32 um and a die of 187.92 x 224.64 um (42,214 um2), against
   the plan's estimate of 177 x 212 um. The RTL is frozen as of run r05, and
-  this outline is frozen with it; the netlist of run r06, which keeps the
-  RTL's register names, has 65,325 cells. An RTL change after freeze needs
+  this outline is frozen with it. The netlist of run r06, which keeps the
+  RTL's register names, has 65,325 cells, as has the same RTL mapped at
+  980 ps (run r09), with the same cell area. An RTL change after freeze needs
   a reason from a report, a review or a failing test.
 
   .. code-block:: none
@@ -706,19 +707,23 @@ Timing budgets
   mean clock arrival at the block's registers, are given in the interface
   document. SLVT cells are at most 35% of all cells in both revisions, and
   the base plans at most 30%, since the ECO can touch only 4% of instances.
-  The base flow repairs against 940 ps while its SDC and sign-off stay at
-  980 ps: placement, clock-tree and global-route repair each keep 40 ps of
-  setup margin (``repair_target`` in the flow's settings). This is the
-  plan's margin for the ECO (design review R9), and it is why the routed
-  base has about 60 ps of setup slack at 980 ps and about 20 ps at 940 ps
-  (run r06: +60.1 and +20.1 ps at SS). Its cost was measured by repairing to
-  980 ps instead on the same netlist and floorplan as run r07, through
-  global route. Synthesis and global placement came out identical, since
-  the mapping does not use the delay target. After repair at global route
-  the margin had bought 37.4 ps of setup (+37.6 against +0.2 ps at 980 ps
-  on global-route parasitics) for 335 more SLVT cells (10,123 against
-  9,788, a share of 13.4% against 13.0%), 31 more cells and 6 um2 of
-  area.
+
+  The base is implemented for 980 ps alone. Synthesis maps at the clock
+  period, and setup repair keeps a margin beyond the SDC's uncertainty and
+  derates only where a stage's timing was measured against the final
+  database. In run r07 the repaired tree read +40.4 ps, global route -20.6
+  ps before its repair and +37.6 ps after it, and the final database
+  +60.1 ps. Placement parasitics therefore read about 38 ps optimistic and
+  global-route parasitics about 22 ps pessimistic, so the clock-tree repair
+  keeps 40 ps of margin, placement and global-route repair keep none, and
+  detailed routing starts when global-route slack is at least -20 ps.
+
+  Hold repair keeps 45 ps of setup slack at 980 ps wherever another fix
+  exists. A path with less slack would need ECO work at 940 ps, and the ECO
+  cannot take a hold fix back without breaking hold again. What the first
+  pass cannot repair is repaired in a second pass at the cost of setup
+  slack. Release 1.0 repaired against 940 ps instead, so its base met 940 ps
+  as built and the ECO had nothing to change (design review D1).
 
 ECO revision
   After netlist freeze the 980 ps database is signed off. It is then taken to
@@ -728,29 +733,43 @@ ECO revision
   round is proved equivalent to the frozen netlist, signed off with its own
   configuration (same limits, a frozen table and a period goal of at most
   0.94 ns), and logged in the runs table with WNS, TNS and instances changed.
-  The routed base's slack at 940 ps and its count of failing endpoints are
-  recorded before netlist freeze.
 
   The 4% counts against the base's placed standard cells, fillers, taps
-  and end caps aside: 75,340 in run r07, so at most 3,013 cells may be
+  and end caps aside: 75,310 in run r09, so at most 3,012 cells may be
   added, removed, resized or moved in all rounds together. An added cell
   and a changed cell count alike. The frozen netlist is the base's final
-  netlist, and the start of round 1 is the base's final database; round 0
-  is that database timed by sign-off at 940 ps with no change.
+  netlist. Round 0 is the base's final database timed at 940 ps with no
+  change, and its hold WNS at each corner, with ``scan_en`` held and
+  released, is the floor that every later round keeps.
 
-  A round repairs only what fails at 940 ps, and a class that passes is not
-  touched. If nothing fails, round 0 is the revision, and it shares the
-  base's layout. The touched cells, flops, clock tree, ports, pins, outline
-  and macros are then compared with the base by the project's own checks
-  (``make check-eco-budget`` and ``make check-frozen-macros``), since
-  sign-off's frozen table judges only a layout that differs from its start.
+  A round first swaps threshold flavors. The flavors of a cell share their
+  layout but for the implant layers, so a swap moves nothing and needs no
+  routing, and a flop swapped in place keeps its place in the tree. On each
+  failing path the cell with the longest stage delay is stepped one flavor
+  faster, and the step stands only if the slack through the cell improves.
+  A cell is swapped only if its hold slack at every corner, with
+  ``scan_en`` released, is at least 10 ps above round 0's WNS, because a
+  faster cell shortens the hold paths through it, the shift path from a
+  flop's QN to the next SI among them. Resizing and buffers need free sites,
+  legalization with every other cell fixed, and incremental routing, so
+  they come only where swaps run out.
+
+  What the ECO needs is designed into the base. Placement at a density of
+  0.60 leaves free sites beside the curve lanes and the upsampler, the
+  SLVT share stays well under 35% (13.1% in run r09), and the port
+  registers sit within 22.2 ps of the mean clock arrival, against the 47 ps
+  that sign-off allows at 940 ps, because the ECO cannot move the tree.
 
 Units
 -----
 
-The planned size of about 52,000 cells was an estimate. The first synthesis
-replaced it by the measured count, which the runs table gives for each
-setting of ``CURVE_ITERATIONS``.
+The planned size of about 52,000 cells was an estimate. First synthesis
+gave 66,138 cells at ``CURVE_ITERATIONS`` 3, 72,886 at 4 and 80,644 at 5,
+so the parameter is 3, the lowest accepted value, and the estimate is
+corrected to about 65,000 cells: 65,325 in the netlist at freeze, the
+same count as when synthesis maps at 980 ps (run r09). The upsampler and the
+estimator came out above their planned 6,000 and 12,000 cells. The design
+is neither padded nor cut to meet the first estimate.
 
 .. list-table:: Cells by unit at 3 iterations (run r02)
    :header-rows: 1

@@ -145,6 +145,28 @@ revision are in `eco.rst <eco.rst>`_.
      - 56.9% used
      - 65,325
      - `r08_release.rst <r08_release.rst>`_
+   * - r09
+     - 81f1c4c, 4029d4b
+     - base implemented for 980 ps from a clean clone; ``signoff --release``
+     - +23.5 at 980 ps (SS, signoff)
+     - 0
+     - +5.7 FF, +13.4 TT, +17.6 SS (signoff), TNS 0
+     - 0
+     - 0 router; 0 judged deck markers
+     - 56.8% used
+     - 65,325
+     - `r09_base_for_980.rst <r09_base_for_980.rst>`_
+   * - r09, 940 ps
+     - 38b0097, 4029d4b
+     - ECO round 1 on the base: 82 threshold swaps; ``signoff --release``
+     - -16.5 in round 0, +2.4 after round 1 (SS, signoff)
+     - -206.4 in round 0, 0 after
+     - +5.7 FF, +13.4 TT, +17.6 SS (signoff), TNS 0
+     - 0
+     - 0 router; 0 judged deck markers
+     - 
+     - 82 of 75,310 cells touched
+     - `eco.rst <eco.rst>`_
 
 Cell counts at each ``CURVE_ITERATIONS`` value, from synthesis of the RTL of
 commit 3a2ddb6 with only the package constant changed:

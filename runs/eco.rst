@@ -1,101 +1,171 @@
 940 ps ECO revision: rounds
 ===========================
 
-The revision starts from the signed-off base: its final database and its
-final netlist, which is the netlist at freeze. Each round is a script in
-``eco/`` that works on the previous round's database and saves its own under
-``build/eco940/``. ``make signoff-eco`` runs them, then ``signoff run
-signoff/bolgatanga_eco.toml`` and the project checks on the last round's
-database. At most 3,013 cells may be touched in all rounds together, which is
-4% of the base's 75,340 placed standard cells.
+The revision starts from the signed-off base of run r09: its final database
+and its final netlist, which is the netlist at freeze. Each round is a
+script in ``eco/`` that works on the previous round's database and saves
+its own under ``build/eco940/``. ``make signoff-eco`` runs them, then
+``signoff run signoff/bolgatanga_eco.toml`` and the project checks on the
+last round's database. At most 3,012 cells may be touched in all rounds
+together, which is 4% of the base's 75,310 placed standard cells.
 
-Round 0 is the only round. The base meets every limit at 940 ps as built, so
-no class that sign-off or the project checks judge needs repair, and a
-passing class is left untouched.
+All figures are from the clean clone of run r09. Timing in the round rows is
+the round's own, one corner a session on extracted RC with sign-off's via
+resistances and the SDC read between two reads of the SPEF, which matched
+sign-off within 0.01 ps in run r07 (``r07_correlation.txt``). The sign-off
+rows are ``signoff``'s.
+
+Rounds
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup WNS / TNS at SS, func (ps)
+     - hold WNS SS / TT / FF, scan_en held (ps)
+     - hold WNS SS / TT / FF, scan_en released (ps)
+     - resized
+     - Vt-swapped
+     - added, removed, moved
+     - budget used
+     - SLVT share
+     - router markers
+     - sign-off
+   * - 0
+     - -16.5 / -206.4, 52 endpoints
+     - +17.6 / +13.4 / +5.7
+     - +10.9 / +8.9 / +5.7
+     - 0
+     - 0
+     - 0, 0, 0
+     - 0 of 3,012
+     - 13.1%
+     - 0
+     - not a revision
+   * - 1
+     - +2.4 / 0
+     - +17.6 / +13.4 / +5.7
+     - +10.9 / +8.9 / +5.7
+     - 0
+     - 82
+     - 0, 0, 0
+     - 82 of 3,012 (2.7%)
+     - 13.2%
+     - 0 (nothing routed)
+     - SIGNOFF PASS, also with ``--release``
+
+Setup at TT and FF passes with a wide margin in every round (round 1:
++220.0 and +305.9 ps), and mode ``shift`` runs at 10 ns.
 
 Round 0
 -------
 
 ``eco/round0.sh`` copies the base's final database, netlist and GDS
-unchanged and times them at 940 ps, one corner a session. It was first run
-in the clone of run r07 (commit 6b8d9f4), and sign-off was run on it again
-with the pending list and the fault entries of commit f34244d
-(``signoff run signoff/bolgatanga_eco.toml --record``, 4 threads).
+unchanged and times them at 940 ps at SS, TT and FF (``eco/timing.tcl``).
+At SS 52 endpoints fail, by 16.5 ps at worst and 206.4 ps in all:
 
 .. code-block:: none
 
-   SIGNOFF OPEN bolgatanga_eco (not signed off): 29 passed; open: frozen, goals; not applicable: antenna, levels, record
+   failing setup endpoints at SS by start and end unit
+       48  u_parser -> u_upsampler
+        4  u_upsampler -> u_upsampler
 
-The run took 46 minutes on 4 threads and wrote the revision's rows of
-``runs/signoff.csv``. ``faults`` caught both planted faults, and ``rebuilt``
-found the committed LEF, Liberty and SDC of the revision equal to the
-rebuilt ones.
+The 48 are the upsampler's window registers, loaded on a beat that the
+parser's ``in_valid`` flop marks. Its enable fans out to every window bit
+through the upsampler's decode and two buffer trees, and one of them is a
+``BUFx3`` (LVT) that drives 30 fF in 124 ps. The launching flop at the
+southwest corner also sees its clock about 50 ps later than the capturing
+window registers (269.3 against 217.7 ps at SS). The four others are the upsampler's own parameter sums.
 
-========================== ============ ============ ============
-figure (signoff, 940 ps)   SS           TT           FF
-========================== ============ ============ ============
-setup WNS, func            +20.1 ps     +225.8 ps    +303.0 ps
-setup WNS, shift (10 ns)   +5,651.3 ps  +5,737.4 ps  +5,786.0 ps
-hold WNS, func and shift   +18.0 ps     +11.7 ps     +5.3 ps
-setup and hold TNS         0            0            0
-========================== ============ ============ ============
+Before round 1 the cells needed were estimated from the trials below, which
+needed 1.3 to 1.4 swaps per failing endpoint. For 52 endpoints that is about
+70 cells, 2.3% of the budget.
 
-=================================== =================================
-figure                              round 0
-=================================== =================================
-cells resized                       0
-cells Vt-swapped                    0
-cells added                         0
-cells moved                         0
-share of the 4% budget, cumulative  0 of 3,013 (0.0%)
-SLVT share                          13.4% of 75,340 cells
-router markers                      0
-judged DRC markers                  0
-power, workload run at 940 ps       121.3 mW (91.9 mW in the memories)
-static drop                         VDD 2.51%, VSS 1.75%
-port registers from the mean        within 21.7 ps, against 47 ps
-=================================== =================================
+Round 1
+-------
 
-Every class that sign-off judges passes at 940 ps: slack (36 of 36 items),
-clocks, electrical, power, IR drop, DRC, LVS, routing, ``rtl`` and ``equiv``
-against the frozen netlist. The project checks on the revision's final
-database (``make eco-checks``) pass too: scan shift, clock (insertion
-297.1 / 242.8 / 215.8 ps, skew 62.3 / 56.5 / 54.4 ps, port registers 21.9 /
-18.2 / 16.8 ps at SS / TT / FF), utilization, SLVT share, the frozen macros
-and the ECO budget.
-
-Judging an unchanged revision
------------------------------
-
-``frozen`` compares the final layout with its start, and it refuses to run
-when they are the same layout:
+``eco/round1.sh`` swaps threshold flavors at SS (``eco/vt_swap.tcl``): on
+each endpoint with less than 2 ps of slack, the cell with the longest stage
+delay on its worst path steps one flavor faster, RVT to LVT or LVT to SLVT,
+and the step stands only if the slack through the cell improves. Clock gates
+and the clock tree are not touched. A cell is taken only if its hold slack
+at every corner, with ``scan_en`` released, is at least 10 ps above round
+0's hold WNS there. The result is timed at SS, TT and FF, and the round
+stands only if hold at every corner and in both states of ``scan_en`` is
+no worse than round 0's; otherwise the swaps are chosen again with a 20 ps
+and then a 30 ps guard.
 
 .. code-block:: none
 
-   OPEN  frozen       0 of 1 items passed
-           error run: frozen.start is the final layout itself
+   [INFO FLW-0145] before: WNS -16.51 ps, TNS -206.39 ps, 77 endpoints below 2.0 ps
+   [INFO FLW-0147] after: WNS 2.39 ps, TNS 0.00 ps, 0 endpoints below 2.0 ps, 82 cells swapped, 0 skipped for hold
+   hold guard 10 ps
 
-The touched-cell goal takes ``cells_added``, ``cells_removed``,
-``cells_resized`` and ``cells_moved`` from ``frozen``, so it fails with it.
-A copy of the database under another name gives the same error. Both are
-listed in ``signoff/pending`` as ``tool:`` rows, which makes the verdict
-SIGNOFF OPEN, and a ``--release`` run, which allows nothing open, fails.
-Making a change only so that ``frozen`` has something to compare would touch
-a passing class, so the revision stays as it is.
+   threshold swaps in this round: 82
+           7 flop L -> SL
+          73 logic L -> SL
+           2 logic R -> L
 
-Two project checks stand in for ``frozen``. ``make check-eco-budget``
-(``scripts/check_eco_budget.tcl``) counts the cells added, removed, resized
-and moved against the base, and compares the flops, the clock tree (its
-cells, their places and its sinks), the ports with their pin shapes, and the
-die and core. ``make check-frozen-macros`` compares the macros' masters,
-origins, orientations and status. On round 0:
+The first guard held, and no hold WNS moved at any corner. The swaps change only implant layers, so no
+cell moved and no wire was rerouted, and the round's GDS is streamed again
+from its DEF. ``make check-eco-budget`` counts 82 touched cells (82 resized,
+all Vt swaps), the same as ``frozen``'s ``cells_resized``, with flops, clock
+tree cells and places, clock sinks, ports, pins, die and core unchanged.
+The round took 9 min 39 s with round 0.
+
+Sign-off of round 1, first with ``--record`` (30 minutes, beside the
+base's) and, after its rows were committed, with ``--release`` inside
+``make signoff``:
 
 .. code-block:: none
 
-   check-eco-budget: PASS, 0 of 75340 cells touched (0 added, 0 removed, 0 resized of which 0 Vt swaps, 0 moved), budget 3013; 7448 flops, 743 clock tree cells, 7463 clock sinks, 160 ports; flops, clock tree, ports, pins, die and core unchanged
-   check-frozen-macros: PASS, 15 macros keep their master, origin, orientation and status, and the die and core are unchanged
+   SIGNOFF PASS bolgatanga_eco: 32 passed; not applicable: antenna, levels
 
-Each fails on a planted fault (``[[fault]]`` entries ``touched_cells`` and
-``moved_macro`` in the revision's configuration): 3,100 cells swapped to RVT
-gives "3100 cells touched, over the budget of 3013", and a macro moved by
-0.27 um gives "1 differences from the base".
+``frozen`` passed all six items (logic, ports, pins, pin order, outline,
+clock tree) with ``cells_resized`` 82 and no cell added, removed or moved,
+and the touched-cell goal read 82 against 3,012. ``equiv`` proved all 7,448
+registers and 78 outputs equal to the frozen netlist. ``faults`` caught the
+moved macro and the 3,100 extra swaps, and ``rebuilt`` found the committed
+940 ps views equal to the rebuilt ones.
+
+============================ ============ ============ ============
+figure (signoff, 940 ps)     SS           TT           FF
+============================ ============ ============ ============
+setup WNS, func              +2.4 ps      +220.0 ps    +305.9 ps
+setup WNS, shift (10 ns)     +5,651.5 ps  +5,738.0 ps  +5,788.9 ps
+hold WNS, func and shift     +17.6 ps     +13.4 ps     +5.7 ps
+============================ ============ ============ ============
+
+Setup and hold TNS are 0 everywhere. At 940 ps the workload draws 121.2 mW
+(91.9 mW in the memories), the static drop is 2.51% on VDD (17.6 mV) and
+1.75% on VSS, and the port registers lie within 21.9 ps of the mean clock
+arrival against 47 ps. The project checks on the round's database (``make
+eco-checks``) pass: scan shift through all eight chains, clock (the same
+figures as the base), utilization, SLVT share 13.2% (9,912 of 75,310),
+frozen macros and the ECO budget.
+
+Trials
+------
+
+The scripts were tried before the base was rebuilt, on the final database
+left in the working build folder by a development run of release 1.0's
+flow. Timed at 940 ps it missed by 20.0 ps at SS (TNS -102.7 ps, 12
+failing endpoints, all in the upsampler), with hold at +20.3, +9.2 and
++1.8 ps at SS, TT and FF. These trials are not rounds of the revision.
+
+============================ ======== ========== ========== ======= ===============
+trial                        period   WNS before WNS after  swaps   hold after
+============================ ======== ========== ========== ======= ===============
+round 1 script               940 ps   -20.0 ps   +10.3 ps   16      unchanged
+swap session alone           920 ps   -40.0 ps   +2.2 ps    47      not timed
+============================ ======== ========== ========== ======= ===============
+
+On the 940 ps trial, ``signoff run --only frozen,goals`` with a trial
+configuration passed ``frozen`` (6 of 6 items) and counted
+``cells_resized`` 16, the same as ``make check-eco-budget``. The trials
+found two faults in the swap session, both fixed before round 1: the
+timer's running worst slack read a few hundred picoseconds low after a swap
+while every path read right, so the session sums WNS and TNS from the
+paths, and a clock-pin query freed the paths still in use, so they are
+copied out first.

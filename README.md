@@ -5,7 +5,7 @@ seven-layer INT8 network estimates a curve parameter per color from a 60x34
 thumbnail of each frame, and the full frame then goes through a bilinear
 upsampler and a curve pipeline at two pixels per cycle with a fixed latency.
 It is one flat block on ASAP7 with 15 fakeram SRAMs, signed off at 980 ps
-and delivered for 940 ps as well.
+and, after a timing ECO on the routed database, at 940 ps.
 
 <img src="runs/images/routed_small.png" alt="routed layout" width="240">
 
@@ -16,45 +16,59 @@ recorded in `runs/`, the ECO rounds in `runs/eco.rst`.
 
 ## Status
 
-Release 1.0 delivers two revisions of one layout: the 980 ps base, signed
-off, and the 940 ps ECO revision, which passes every check that `signoff`
-judges at 940 ps but is not signed off by it. The base met every limit at
-940 ps as built, so the ECO rounds had nothing to repair and the revision is
-the base unchanged (round 0, 0 of the 3,013 cells the ECO may touch). On an
-unchanged layout `signoff`'s `frozen` check stops with "frozen.start is the
-final layout itself", and the touched-cell goal, whose figures come from
-`frozen`, fails with it. Both stand as `tool:` rows in `signoff/pending`, so
-the revision's verdict is SIGNOFF OPEN and its `--release` run fails. The
-project's own checks stand in: `make check-eco-budget` counts the touched
-cells and compares flops, clock tree, ports, pins and outline with the base,
-and `make check-frozen-macros` compares the macros.
+Release 1.1 delivers two revisions, both signed off by `signoff` with
+`--release`. The 980 ps base is implemented for 980 ps alone. The 940 ps
+revision is made from the routed base by one timing ECO round of 82
+threshold swaps, which touch 82 of the 3,012 cells (4%) that the ECO may
+change and move no cell or wire. Logic, flops, macros, pins, outline and
+clock tree are unchanged, as `frozen` confirms.
 
-Figures come from run r08 (commit df8e839, see the release section), which
-rebuilt both revisions from a clean checkout and gave exactly the figures of
-run r07 for the base and of round 0 for the ECO revision.
+Figures come from run r09, which rebuilt the base from a clean checkout and
+ran the ECO, the views and sign-off in the same clone (`runs/r09_base_for_980.rst`,
+`runs/eco.rst`). The sources and flow of the release are those of commit
+4029d4b; later commits change only records and documents.
 
 | target | specification | 980 ps base | 940 ps ECO revision | where |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, also with `--release` | OPEN: `frozen` and the touched-cell goal are `tool:` rows | `signoff` |
+| sign-off verdict | SIGNOFF PASS | PASS with `--release`, 31 checks passed | PASS with `--release`, 32 checks passed | `signoff --release` |
 | throughput | 2 pixels per cycle across frame boundaries | 2.0000 over 41,472 back-to-back beats | same RTL and netlist | testbench `workload` |
 | estimator time, 60x34 | at most 829,440 cycles | 716,053 | same | testbench `estimator` |
 | pixel latency | at most 18 cycles, the same for every beat | 11 on every beat | same | testbench, all runs |
-| size | about 52,000 cells (plan's estimate) | 65,325 synthesized, 7,448 flops; 80,706 instances | same | signoff |
+| size | about 65,000 cells (corrected from the plan's 52,000) | 65,325 synthesized, 7,448 flops; 75,310 placed standard cells | 82 cells swapped in place | signoff |
 | outline | 1.2:1, 54% at the floorplan; die at most 42,215 um2 | 187.92 x 224.64 um (42,214 um2), 54.56% | unchanged | signoff, `make check-utilization` |
-| setup WNS, SS / TT / FF | no violation | +60.1 / +265.8 / +325.0 ps, TNS 0 | +20.1 / +225.8 / +303.0 ps, TNS 0 | signoff |
-| hold WNS, both modes, SS / TT / FF | no violation | +18.0 / +11.7 / +5.3 ps, TNS 0 | +18.0 / +11.7 / +5.3 ps, TNS 0 | signoff |
-| clock insertion, SS / TT / FF | at most 350 ps | 297.1 / 242.8 / 215.8 ps | same tree | `make check-clock` |
-| clock skew, SS / TT / FF | at most 80 ps (60 planned) | 62.3 / 56.5 / 54.4 ps | same tree | `make check-clock` |
-| port registers from the mean arrival | within 5% of the period (40 ps planned) | 21.9 / 18.2 / 16.8 ps | same tree | `make check-clock` |
+| setup WNS, SS / TT / FF | no violation | +23.5 / +234.7 / +327.6 ps, TNS 0 | +2.4 / +220.0 / +305.9 ps, TNS 0 | signoff |
+| hold WNS, both modes, SS / TT / FF | no violation | +17.6 / +13.4 / +5.7 ps, TNS 0 | +17.6 / +13.4 / +5.7 ps, TNS 0 | signoff |
+| clock insertion, SS / TT / FF | at most 350 ps | 297.6 / 243.1 / 216.2 ps | same tree | `make check-clock` |
+| clock skew, SS / TT / FF | at most 80 ps (60 planned) | 63.4 / 57.1 / 54.9 ps | same tree | `make check-clock` |
+| port registers from the mean arrival | within 5% of the period (40 ps planned) | 22.2 / 18.4 / 16.9 ps | same tree | `make check-clock` |
 | IR drop per rail | at most 3% | VDD 2.42%, VSS 1.69% | VDD 2.51%, VSS 1.75% | signoff |
-| power, workload run | | 118.3 mW (90.1 mW in the memories) | 121.3 mW (91.9 mW) | signoff |
-| SLVT share | at most 35% (30% planned) | 13.4% of 75,340 cells | 13.4% | `make check-vt` |
-| ECO budget | at most 4% of 75,340 cells touched | | 0 cells (0.0%) | `make check-eco-budget` |
+| power, workload run | | 118.3 mW (90.1 mW in the memories) | 121.2 mW (91.9 mW in the memories) | signoff |
+| SLVT share | at most 35% (30% planned) | 13.1% of 75,310 cells | 13.2% of 75,310 cells | `make check-vt` |
+| ECO budget | at most 4% of 75,310 cells touched | | 82 cells (2.7% of the budget) | signoff `frozen`, `make check-eco-budget` |
 | DRC (kit deck) | no class beyond a stock block's | 0 judged markers | 0 judged markers | signoff |
-| routing | no marker, open or short | 0 markers, opens or shorts | same | signoff |
+| routing | no marker, open or short | 0 markers, opens or shorts | same wires | signoff |
 | `rtl` and `equiv` | proved equal | pass | pass, against the frozen netlist | signoff |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | same | signoff |
 | coverage | 90% of lines and branches | 100% lines, 99.3% branches | same | signoff |
+
+## Changes since release 1.0
+
+- The base is implemented for 980 ps. Synthesis maps at 980 ps, setup
+  repair keeps a margin only at the clock tree (40 ps, the gap measured
+  between the tree's timing and the final database), detailed routing starts
+  within 20 ps of the period at global route, and hold repair keeps 45 ps of
+  setup slack at 980 ps wherever another fix exists. Release 1.0 repaired
+  against 940 ps and had +60.1 ps at 980 ps; the base now has +23.5 ps.
+- The 940 ps revision comes from the routed base by ECO rounds in `eco/`.
+  Round 0 timed the base at 940 ps (52 failing endpoints, WNS -16.5 ps at
+  SS). Round 1 swapped 82 cells one threshold flavor faster, only where hold
+  slack allowed, and kept hold at every corner and in both states of
+  `scan_en` at round 0's margin.
+- The SDC views are written in a fixed order (design review D8).
+- The ECO budget counts the rebuilt base: 3,012 of 75,310 cells.
+- The size estimate is corrected to about 65,000 cells, with
+  `CURVE_ITERATIONS` at 3, the lowest accepted value. It is no longer an
+  open item.
 
 ## Hand-off
 
@@ -74,58 +88,60 @@ self-checking testbench with eleven runs, mutants and coverage (in CI), the
 constraints for modes `func` and `shift`, the flow from synthesis to GDS with
 scan chains, clock tree, routing, post-route hold repair, the hold ECO stage,
 fill and the hand-off views, the power grid (drop and DRC), sign-off of the
-980 ps base with `--release`, the 940 ps revision's timing, power, drop and
-layout at 940 ps, the hand-off package, and the project's own checks (scan
-shift through all eight chains on the final netlist, four-state reset, clock
-insertion, skew and port registers at every corner, utilization, SLVT share,
-latency, the frozen macros and the ECO budget). Each of these but the reset
-check has a `[[fault]]` entry that makes it fail, so `signoff`'s `faults`
-check judges them.
+980 ps base and of the 940 ps ECO revision with `--release`, the hand-off
+package, and the project's own checks (scan shift through all eight chains
+on the final netlist, four-state reset, clock insertion, skew and port
+registers at every corner, utilization, SLVT share, latency, the frozen
+macros and the ECO budget). Each of these but the reset check has a
+`[[fault]]` entry that makes it fail, so `signoff`'s `faults` check judges
+them.
 
 Open:
 
-- The 940 ps ECO revision is not signed off by `signoff`: `frozen` cannot
-  judge a revision that changed nothing, and the touched-cell goal reads its
-  figures from `frozen` (`tool:` rows in `signoff/pending`). Its
-  `--release` run fails for that reason alone.
-- The design is larger than planned: 65,325 cells against about 52,000,
-  mainly because the upsampler (19,900 cells) and estimator (15,400) are
-  above their planned 6,000 and 12,000.
-- Hold buffers are 8.4% of the instances (6,759, of which 4,007 feed
-  memory inputs and 2,047 scan SI pins; run r07). This is the input to later
-  area and power work.
-- Hold at FF is +5.3 ps in both revisions. A flat timing run at the SoC can
+- The release has not been rebuilt by one `make signoff` from a clean
+  checkout of the tagged commit. Run r09 built every stage in a clean clone
+  of commit 81f1c4c and ran the ECO round, the views and every sign-off
+  step there after moving the clone to later commits that change no input
+  of a stage up to the GDS. One pass from scratch takes about four hours on
+  eight threads.
+- Hold at FF is +5.7 ps in both revisions. A flat timing run at the SoC can
   read a block's hold a few picoseconds worse than the block alone, so this
   margin is thin for integration.
+- Hold buffers are 9% of the placed standard cells (6,766 of 75,310, run
+  r09), most of them at memory inputs and scan SI pins. This is the input
+  to later area and power work.
+- The ECO revision's setup margin at SS is +2.4 ps, since round 1 stops
+  once every endpoint has 2 ps.
 - Known weaknesses, unchanged: a thumbnail of size 0 hangs the estimate, and
   the status FIFO's wait cannot be reached at three curve iterations. Two
-  control mutants survive the bench (run r07): 96, the line buffer's write
-  flag `we_q` stuck at 0 in the logic of `read_q` (`rtl/sram_256x64.sv`
-  line 29), and 104, the reset condition stuck at 0 in the logic of the
-  thumbnail store's `ce_q` (`rtl/sram_2048x39.sv` line 22).
+  control mutants survive the bench: 96, the line buffer's write flag `we_q`
+  stuck at 0 in the logic of `read_q` (`rtl/sram_256x64.sv` line 29), and
+  104, the reset condition stuck at 0 in the logic of the thumbnail store's
+  `ce_q` (`rtl/sram_2048x39.sv` line 22).
 - Figures on paths through the fakeram macros are estimates, since their
   timing views are typical only.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit tagged `v1.0`. Its sources and flow are those of
-commit df8e839, from which run r08 rebuilt both revisions in a fresh clone
-with an empty build folder on eight threads (`runs/r08_release.rst`). The
-commits after df8e839 change only records, documents and comments. The
-final database and netlist of run r08 are byte for byte those of run r07.
+Release 1.1 is the commit tagged `v1.1`. Its sources, flow and sign-off
+configurations are those of commit 4029d4b, at which run r09's clone ran
+`make signoff SIGNOFF_FLAGS=--release SIGNOFF_ECO_FLAGS=--release`
+(77 min 59 s, `signoff: 5 passed, 0 failed`).
 
-- 980 ps base: `signoff run signoff/bolgatanga.toml --release` ended
-  SIGNOFF PASS, 31 checks passed (`faults` 5 of 5, `rebuilt` 6 of 6,
-  `record` 16 of 16) and 3 had nothing to judge (frozen, antenna, levels).
-- 940 ps ECO revision: `signoff run signoff/bolgatanga_eco.toml --record`
-  ended SIGNOFF OPEN, 29 checks passed and `frozen` and `goals` open on
-  their `tool:` rows. `--release`, which allows nothing open, ended SIGNOFF
-  FAIL on those two alone (30 passed, in the r07 clone on the same layout).
-  `make signoff-eco`, run on its own afterwards, ended the same way with
-  30 passed, `record` included, and its six project checks passing. The
-  revision is delivered, but it is not signed off.
+- 980 ps base: SIGNOFF PASS with `--release`, 31 checks passed (`faults`
+  5 of 5, `rebuilt` 6 of 6, `record` 16 of 16) and 3 with nothing to judge
+  (frozen, antenna, levels).
+- 940 ps ECO revision: SIGNOFF PASS with `--release`, 32 checks passed
+  (`frozen` 6 of 6, `goals` 5 of 5, `faults` 2 of 2, `rebuilt` 6 of 6,
+  `record` 17 of 17) and 2 with nothing to judge (antenna, levels).
+- Project checks 6 of 6 on the base and 6 of 6 on the revision.
+- `signoff/pending` is empty for both.
 - `make handoff` wrote both hand-off folders. Their manifests are kept in
-  `runs/r08_handoff_980.txt` and `runs/r08_handoff_940.txt`.
+  `runs/r09_handoff_980.txt` and `runs/r09_handoff_940.txt`.
+
+Release 1.0 (tag `v1.0`) delivered the 940 ps revision as the base
+unchanged, which `signoff` could not sign off as an ECO. Its records are
+`runs/r07_base_signed_off.rst` and `runs/r08_release.rst`.
 
 ## RTL freeze
 
@@ -168,6 +184,7 @@ not committed.
 | `make views` | hand-off views of both revisions: abstract LEF, Liberty and SPEF at SS, TT and FF, SDC of both modes |
 | `make commit-views` | copies the rebuilt LEF, Liberty and SDC into `views/` |
 | `make handoff` | one hand-off folder per revision under `build/handoff/`, with a manifest of checksums |
+| `make eco-revision` | the ECO rounds of the 940 ps revision on the base's final database (`eco/`) |
 | `make outlook` | the final database timed at 940 ps, at SS and FF |
 | `make project-checks` | scan shift, four-state reset, clock, utilization, SLVT share and latency checks |
 | `make signoff` | everything to the GDS, then `signoff`, the project checks and the outlook for the base, then the same for the ECO revision |
@@ -177,6 +194,6 @@ The test command, which CI runs, is `make ci`. It regenerates the cases and
 compares them with the committed ones, runs `make function`, the flow through
 placement, `make early` and `make check-floorplan`, and ends with a line that
 counts the steps passed and failed. `make signoff` runs outside CI. In run
-r08 on eight threads the stages to the GDS took 2 h 20 min, the sign-off steps
-of both revisions 61 minutes, and the base's sign-off run, made beside them,
-29 minutes, so one pass takes about four hours.
+r09 on eight threads the stages to the GDS took 2 h 10 min, the ECO round
+10 minutes, the views of both revisions about 20 minutes, and the sign-off
+steps of both revisions 78 minutes.
