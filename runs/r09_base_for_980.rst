@@ -140,3 +140,13 @@ with hold unchanged at every corner (``eco.rst``).
 bolgatanga_eco: 32 passed; not applicable: antenna, levels`` with
 ``--release``, and ``make eco-checks`` passed 6 of 6. ``make signoff`` as a
 whole ran 77 min 59 s and ended ``signoff: 5 passed, 0 failed``.
+
+Hand-off
+--------
+
+``make handoff`` ran in the same clone at commit d72e4d3, which changes only
+records and documents after 4029d4b, in 16 seconds. It wrote 28 files for
+each revision, and ``sha256sum -c`` passes in both folders. The manifests
+are ``r09_handoff_980.txt`` and ``r09_handoff_940.txt``. The two revisions'
+databases, DEF, GDS and netlists differ, since round 1 swapped 82 cells;
+their views differ in the period as well.
