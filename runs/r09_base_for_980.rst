@@ -139,7 +139,10 @@ with hold unchanged at every corner (``eco.rst``).
 ``make signoff``'s ECO steps on round 1 gave ``SIGNOFF PASS
 bolgatanga_eco: 32 passed; not applicable: antenna, levels`` with
 ``--release``, and ``make eco-checks`` passed 6 of 6. ``make signoff`` as a
-whole ran 77 min 59 s and ended ``signoff: 5 passed, 0 failed``.
+whole ran 77 min 59 s and ended ``signoff: 5 passed, 0 failed``. ``make
+signoff-eco SIGNOFF_ECO_FLAGS=--release``, run on its own afterwards in the
+same clone at commit 8eca4b4, which changes only records, ended with the
+same verdict and ``signoff-eco: 2 passed, 0 failed`` in 34 min 17 s.
 
 Hand-off
 --------

@@ -135,6 +135,9 @@ configurations are those of commit 4029d4b, at which run r09's clone ran
   (`frozen` 6 of 6, `goals` 5 of 5, `faults` 2 of 2, `rebuilt` 6 of 6,
   `record` 17 of 17) and 2 with nothing to judge (antenna, levels).
 - Project checks 6 of 6 on the base and 6 of 6 on the revision.
+- `make signoff-eco SIGNOFF_ECO_FLAGS=--release`, run on its own afterwards
+  in the same clone at commit 8eca4b4 (records only), ended the same way:
+  SIGNOFF PASS with 32 checks passed, eco checks 6 of 6, in 34 min 17 s.
 - `signoff/pending` is empty for both.
 - `make handoff` wrote both hand-off folders. Their manifests are kept in
   `runs/r09_handoff_980.txt` and `runs/r09_handoff_940.txt`.
