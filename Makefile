@@ -137,7 +137,7 @@ FINAL_DB := $(FINAL_DIR)/bolgatanga.odb
 FINAL_GDS := $(FINAL_DIR)/bolgatanga.gds
 BACKEND_COMMON := flow/corners.tcl flow/checks.tcl $(FLOW_COMMON) $(SDC)
 
-$(eval $(call content_stamp,cts,flow/cts.tcl $(BACKEND_COMMON)))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/scan_reorder.tcl $(BACKEND_COMMON)))
 $(eval $(call content_stamp,route,flow/route.tcl flow/layout_image.py $(BACKEND_COMMON)))
 $(eval $(call content_stamp,postroute,flow/postroute.tcl flow/postroute_apply.tcl $(BACKEND_COMMON)))
 $(eval $(call content_stamp,eco,flow/hold_eco.sh flow/hold_endpoints.tcl flow/hold_eco.tcl $(BACKEND_COMMON)))
@@ -186,6 +186,13 @@ $(FINAL_DB): $(ECO_DB) $(STAMPS)/final.sha
 $(FINAL_GDS): $(FINAL_DB) $(STAMPS)/gds.sha
 	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DIR)/bolgatanga.def -rd gds_file=$@ > $(FINAL_DIR)/gds.log 2>&1 \
 	  || (tail -20 $(FINAL_DIR)/gds.log; exit 1)
+
+# hold buffers and hold cells of the final database by endpoint class, stage that added them and
+# corner at which they are needed (outside sign-off)
+.PHONY: hold-buffers
+hold-buffers: $(FINAL_DB)
+	python3 scripts/hold_buffers.py --db $(FINAL_DB) --cts-db $(CTS_DB) --route-db $(ROUTE_DIR)/global.odb \
+	  --spef $(ECO_DIR)/after.spef --out $(BUILD)/hold_buffers
 
 # project checks: scan shift, reset, clock tree, utilization, SLVT share and latency, each on the
 # latest database that exists (final, then clock tree, then placement)

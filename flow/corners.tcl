@@ -27,6 +27,25 @@ proc load_design {db_file tree_built} {
   set_dont_use $dont_use_cells
 }
 
+# Hold cells
+# The kit's hold cells (HB1xp67 to HB4xp67) fall under the platform's *xp* don't-use pattern, so
+# synthesis and setup repair never see them. Hold repair alone may use them (with_hold_cells): at
+# FF with a light load HB4xp67 gives about 35 ps against about 12 ps for BUFx2, at 1.4 times its
+# area (0.102 against 0.073 um2), so one cell does the work of about three. Release 1.1 met the
+# memory inputs' 50 ps hold time with about 3.7 BUFx2 cells a pin. The repair picks one cell for a
+# run, by delay per area among the least leaky flavour, which is HB4xp67_ASAP7_75t_R here. At SS it
+# costs about twice its FF delay, which the setup floor of hold repair covers.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Runs BODY with the hold cells allowed, and makes them don't-use again afterwards, also on error.
+proc with_hold_cells {body} {
+  global hold_cells dont_use_cells
+  unset_dont_use [get_lib_cells $hold_cells]
+  set code [catch {uplevel 1 $body} result options]
+  set_dont_use $dont_use_cells
+  return -options $options $result
+}
+
 # Register and memory clock pins with their latency at each corner, clock gates left out.
 proc clock_sink_latencies {} {
   set found [::clock_arrival::latencies {}]

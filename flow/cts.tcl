@@ -69,6 +69,13 @@ set ::clock_tree_built 1
 read_sdc $flow_dir/bolgatanga.sdc
 estimate_parasitics -placement
 set dbu [$block getDbUnitsPerMicron]
+# An earlier memory clock would take hold need off the macro inputs (50 ps hold time) and put it on
+# the address and write-data setup into the macro, but the skew check counts the 15 memory clock
+# pins and the tree is frozen in the ECO. The offset may be no more than the skew headroom at SS on
+# the final database less the matching error of the memory clocks: 80 ps of limit less 63.4 ps in
+# run r09 leaves 16.6 ps, and the memories have missed their registers' mean by up to 18 ps (run
+# r05), so there is no room and the hold cells carry all of it.
+set memory_clock_early 0.0
 set wire_ps_per_um 0.25
 set buffer_ps 35.0
 
@@ -190,7 +197,7 @@ foreach macro $macros {
       lappend times [arrival_ps [[$iterm getInst] getName]/CLK]
     }
   }
-  set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $memory_clock_early}]
 
   # beside the clock pin, in the channel that the pin side faces
   set macro_box [$macro getBBox]
@@ -275,6 +282,10 @@ foreach entry $memory_clocks {
 global_connect
 detailed_placement
 
+# scan chains, ordered again by leaf clock net
+source $flow_dir/scan_reorder.tcl
+reorder_scan_chains
+
 # clock routing rule
 # The clock gets double spacing but keeps the default width, because M5 and M6 allow only the
 # widths of their width tables (0.024 and 0.12 um on M5), and a double-width wire breaks them.
@@ -299,8 +310,10 @@ repair_timing -setup -setup_margin $setup_margin_cts
 # The SRAM pins need about 50 ps of hold, at both corners. The first pass keeps the setup floor,
 # and the second repairs what is left at the cost of setup slack.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5.0 -setup_margin $hold_setup_floor
-repair_timing -hold -hold_margin 5.0
+with_hold_cells {
+  repair_timing -hold -hold_margin 5.0 -setup_margin $hold_setup_floor
+  repair_timing -hold -hold_margin 5.0
+}
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

@@ -58,6 +58,11 @@ for cell in stream.each_cell():
         print(f"error: orphan cell {cell.name}")
         errors += 1
 
-stream.write(gds_file)
+# The library's creation and modification times are written as zero, so two writes of one DEF give
+# one checksum and the hand-off manifest can be repeated.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+stream.write(gds_file, save_options)
 print(f"wrote {gds_file}: {sum(1 for _ in stream.each_cell())} cells, {errors} errors")
 sys.exit(1 if errors else 0)

@@ -18,9 +18,10 @@ if [ $# -ne 2 ]; then
 fi
 input_db=$1
 eco_dir=$2
-# Sign-off has read fast-corner hold up to 4 ps away from the flow's sessions, either way, so
-# endpoints within 3 ps are taken; a delay cell adds about 20 ps at FF.
-margin=3
+# The stage aims at the FF hold that release 1.1 signed off, 5.7 ps, plus the error between these
+# sessions and sign-off (about 2 ps), so endpoints within 8 ps are taken; a delay cell adds about
+# 20 ps at FF.
+margin=8
 flow_dir=$(dirname "$0")
 openroad=${OPENROAD:-openroad -no_init -no_splash -exit}
 # The timing sessions run side by side on two threads each; the router takes the pinned count.

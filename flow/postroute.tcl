@@ -37,12 +37,14 @@ report_slacks $out_dir/routed.slack.rpt
 # (50 ps hold time) and on scan paths. Buffers would need an incremental detailed route, which
 # stopped on a connectivity error here, so cells on the short paths are swapped to the slower RVT
 # flavor instead. The flavors share their layout but for the implant layers, so no wire moves.
-# The first pass repairs paths within 6 ps, keeping at least 45 ps of setup slack at 980 ps
-# through every swapped cell: the 940 ps revision needs 40. r05 swapped 586 cells, mostly flops,
-# with a floor of 20 ps and lost 39 ps of setup. A second pass takes paths still within 4 ps down
-# to a floor of 20 ps. What is left goes to the hold ECO stage (flow/hold_eco.sh).
+# Sign-off is to keep at least 5.7 ps of hold at FF, and this session has read FF hold about 2 ps
+# away from sign-off, so both passes take the paths within 8 ps. The first keeps at least 45 ps of
+# setup slack at 980 ps through every swapped cell: the 940 ps revision needs 40. r05 swapped 586
+# cells, mostly flops, with a floor of 20 ps and lost 39 ps of setup. The second pass takes the
+# paths still within 8 ps down to a floor of 20 ps. What is left goes to the hold ECO stage
+# (flow/hold_eco.sh).
 set swapped {}
-foreach {hold_margin setup_floor} {6.0 45.0 4.0 20.0} {
+foreach {hold_margin setup_floor} {8.0 45.0 8.0 20.0} {
   for {set round 1} {$round <= 4} {incr round} {
     # Hold paths are found with scan_en released, and setup slack is read in the functional mode.
     # The paths are read in full before any swap, since a swap invalidates them.

@@ -33,12 +33,56 @@ report_slacks $out_dir/global.slack.rpt
 # repair on global-route parasitics
 repair_design
 repair_timing -setup -setup_margin $setup_margin_route
-# Run r05 lost about 8 ps of fast-corner hold between global-route and extracted parasitics, so hold
-# is repaired here with 10 ps in hand. The shift paths from QN to SI, which gain most, have no setup
-# path in func.
+
+# Hold margins by endpoint class (ps): the worst loss of hold slack of an endpoint of that class
+# between this stage's repaired database and the extracted one, over the endpoints within 20 ps of
+# a miss at SS or FF in run r09 (scripts/hold_classes.py gap; the table is in the record of run
+# r10), rounded up to half a picosecond. Memory inputs lost up to 17.0 ps, SI pins 14.4 ps, other
+# register inputs 8.3 ps and port paths 7.9 ps, which go with the register inputs. One margin of
+# 10 ps for every class had been short for the memory inputs. In trials on run r10's tree, the SI
+# margin of 14 ps took 170 hold cells where 8 ps took 33.
+set hold_margin_memory 17.0
+set hold_margin_functional 8.5
+set hold_margin_scan 14.5
+# The functional endpoints are repaired first, with the flops' SI checks switched off; the memory
+# inputs get their larger margin as extra hold uncertainty at the memory clock pins, which stands in
+# for the clock's own. The SI pins follow, with the checks on again, and with the D and SE checks
+# off if their margin is the larger. The shift paths from QN to SI have no setup path in func.
+# Hold cells are allowed for every pass.
+set scan_flops [get_lib_cells */SDFH*]
+set memory_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memory_clock_pins [get_pins [$inst getName]/clk]
+  }
+}
+# The timer gives no property for the clock's hold uncertainty, so it is read from the SDC.
+set handle [open $flow_dir/bolgatanga.sdc]
+set sdc_text [read $handle]
+close $handle
+if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[get_clocks clk\]} $sdc_text -> hold_uncertainty]} {
+  utl::error FLW 41 "no hold uncertainty for clk in the SDC"
+}
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10.0 -setup_margin $hold_setup_floor
-repair_timing -hold -hold_margin 10.0
+with_hold_cells {
+  set_disable_timing -from CLK -to SI $scan_flops
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $hold_margin_memory - $hold_margin_functional}] \
+    $memory_clock_pins
+  repair_timing -hold -hold_margin $hold_margin_functional -setup_margin $hold_setup_floor
+  repair_timing -hold -hold_margin $hold_margin_functional
+  unset_clock_uncertainty -hold $memory_clock_pins
+  unset_disable_timing -from CLK -to SI $scan_flops
+  if {$hold_margin_scan > $hold_margin_functional} {
+    set_disable_timing -from CLK -to D $scan_flops
+    set_disable_timing -from CLK -to SE $scan_flops
+  }
+  repair_timing -hold -hold_margin $hold_margin_scan -setup_margin $hold_setup_floor
+  repair_timing -hold -hold_margin $hold_margin_scan
+  if {$hold_margin_scan > $hold_margin_functional} {
+    unset_disable_timing -from CLK -to D $scan_flops
+    unset_disable_timing -from CLK -to SE $scan_flops
+  }
+}
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
@@ -49,6 +93,10 @@ report_clock_tree $out_dir/repaired.clock.rpt
 report_slacks $out_dir/repaired.slack.rpt
 report_design_area
 write_db $out_dir/global.odb
+# Trials judged at global route stop here.
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
+  exit
+}
 
 # Detailed routing is the long step, so a run that misses setup by more than global route's
 # pessimism stops here for a look at the reports instead.

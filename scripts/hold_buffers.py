@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold buffers of the final database by endpoint class, stage and corner.
+"""Hold buffers and hold cells of the final database by endpoint class, stage and corner.
 
     python3 scripts/hold_buffers.py --db build/final/bolgatanga.odb --cts-db build/cts/bolgatanga.odb \
         --route-db build/route/global.odb --spef build/eco/after.spef --out build/hold_buffers
@@ -114,6 +114,13 @@ def main():
         totals.update(row)
         lines.append(f"{key[0]:11s} {key[1]:13s} " + " ".join(f"{row[c]:8d}" for c in columns))
     lines.append(f"{'all':11s} {'':13s} " + " ".join(f"{totals[c]:8d}" for c in columns))
+    # buffers (BUF*) and hold cells (HB*) alike, by master and class
+    masters = collections.Counter((master, kind) for master, kind in buffers.values())
+    lines.append("")
+    lines.append("by master (buffers and hold cells): " + ", ".join(
+        f"{m} {n}" for m, n in sorted(collections.Counter(m for m, _ in buffers.values()).items())))
+    for master, kind in sorted(masters):
+        lines.append(f"  {master:24s} {kind:11s} {masters[(master, kind)]:8d}")
     text = "\n".join(lines) + "\n"
     with open(os.path.join(args.out, "hold_buffers.txt"), "w") as handle:
         handle.write(text)
