@@ -64,14 +64,19 @@ proc count_failing {delay_type} {
 # setup as mode func reads it, then hold with scan_en released
 set setup [list [sta::worst_slack -max] [sta::total_negative_slack -max] [count_failing max]]
 unset_case_analysis [get_ports scan_en]
-set handle [open $::env(HE_OUT).new w]
-set count 0
+# The paths are copied out before the setup slack of any pin is read, since that query starts a
+# search that frees the path ends (the session crashed with 8 ps of margin on run r10's database).
+set listed {}
 foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000000 \
     -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
-  set name [get_full_name $pin]
-  puts $handle [format "endpoint\t%s\t%.2f\t%.2f" $name [get_property $path slack] \
-    [get_property $pin slack_max]]
+  lappend listed [list $pin [get_full_name $pin] [get_property $path slack]]
+}
+set handle [open $::env(HE_OUT).new w]
+set count 0
+foreach entry $listed {
+  lassign $entry pin name slack
+  puts $handle [format "endpoint\t%s\t%.2f\t%.2f" $name $slack [get_property $pin slack_max]]
   incr count
 }
 puts $handle [format "summary\t%s\t%.2f\t%.2f\t%d\t%.2f\t%.2f\t%d" $corner {*}$setup \

@@ -43,12 +43,12 @@ reason = "timing ECO of the signed-off base: cells may be resized, swapped, buff
 figure = "period_ns"
 max = 0.94
 
-# At most 4% of the base's 75,310 placed standard cells (fillers, taps and end caps aside; counted
-# by make check-eco-budget on the base of run r09) may be added, removed, resized or moved.
+# At most 4% of the base's 70,724 placed standard cells (fillers, taps and end caps aside; counted
+# by make check-eco-budget on the base of run r10) may be added, removed, resized or moved.
 [[goal]]
 figure = "eco_touched"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 3012
+max = 2828
 
 [power]
 # the workload's run at the revision's period
@@ -75,11 +75,11 @@ command = "make check-frozen-macros"
 says = "check-frozen-macros: FAIL, 1 differences from the base"
 needs = ["build/final/bolgatanga.odb", "build/eco940/final/bolgatanga.odb"]
 
-# 3,100 more cells swapped to RVT in the revision's final database, over the budget of 3,012 whatever
+# 3,100 more cells swapped to RVT in the revision's final database, over the budget of 2,828 whatever
 # the rounds have touched
 [[fault]]
 name = "touched_cells"
 build = "env FAULT_IN=build/eco940/final/bolgatanga.odb FAULT_OUT=build/eco940/final/bolgatanga.odb openroad -no_init -no_splash -exit tests/faults/touch_cells.tcl"
 command = "make check-eco-budget"
-says = "cells touched, over the budget of 3012"
+says = "cells touched, over the budget of 2828"
 needs = ["build/final/bolgatanga.odb", "build/eco940/final/bolgatanga.odb"]

@@ -1,5 +1,5 @@
 # Deliberate test fault: swaps 3,100 LVT cells to their RVT twins, more than the ECO budget of
-# 3,012, to show that scripts/check_eco_budget.tcl fails on an ECO that touches too many cells.
+# 2,828, to show that scripts/check_eco_budget.tcl fails on an ECO that touches too many cells.
 #   FAULT_IN=build/eco940/final/bolgatanga.odb FAULT_OUT=build/eco940/final/bolgatanga.odb \
 #     openroad -no_init -no_splash -exit tests/faults/touch_cells.tcl
 read_db $::env(FAULT_IN)
