@@ -1,30 +1,30 @@
 name,figure,value
 bolgatanga,bench_estimator_cycles,716053
 bolgatanga,bench_pixels_per_cycle,2
-bolgatanga,cell_area_um2,9620.38
+bolgatanga,cell_area_um2,9348.08
 bolgatanga,core_area_um2,40450.8
 bolgatanga,die_area_um2,42214.3
 bolgatanga,excepted_endpoints,0
 bolgatanga,exceptions,2
-bolgatanga,hold_slack_ns,0.005661
+bolgatanga,hold_slack_ns,0.008054
 bolgatanga,period_ns,0.98
-bolgatanga,power_mw,118.299
-bolgatanga,setup_slack_ns,0.023493
+bolgatanga,power_mw,117.992
+bolgatanga,setup_slack_ns,0.030735
 bolgatanga,synth_cells,65325
 bolgatanga,timed_endpoints,32150
-bolgatanga,wire_length_um,354024
+bolgatanga,wire_length_um,356405
 bolgatanga_eco,bench_estimator_cycles,716053
 bolgatanga_eco,bench_pixels_per_cycle,2
-bolgatanga_eco,cell_area_um2,9620.38
+bolgatanga_eco,cell_area_um2,9348.08
 bolgatanga_eco,core_area_um2,40450.8
 bolgatanga_eco,die_area_um2,42214.3
-bolgatanga_eco,eco_touched,82
+bolgatanga_eco,eco_touched,24
 bolgatanga_eco,excepted_endpoints,0
 bolgatanga_eco,exceptions,2
-bolgatanga_eco,hold_slack_ns,0.005661
+bolgatanga_eco,hold_slack_ns,0.008054
 bolgatanga_eco,period_ns,0.94
-bolgatanga_eco,power_mw,121.245
-bolgatanga_eco,setup_slack_ns,0.002391
-bolgatanga_eco,synth_cells,75310
+bolgatanga_eco,power_mw,120.924
+bolgatanga_eco,setup_slack_ns,0.002004
+bolgatanga_eco,synth_cells,70724
 bolgatanga_eco,timed_endpoints,32150
-bolgatanga_eco,wire_length_um,354024
+bolgatanga_eco,wire_length_um,356405

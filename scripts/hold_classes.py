@@ -28,6 +28,7 @@ def read(path):
     summary = {}
     endpoints = {state: {} for state in STATES}
     cells = collections.Counter()
+    setup = {}
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
@@ -35,6 +36,8 @@ def read(path):
                 summary[fields[1]] = (float(fields[2]), float(fields[3]), int(fields[4]))
             elif fields[0] == "endpoint" and len(fields) == 5 and fields[1] in STATES:
                 endpoints[fields[1]][fields[2]] = (fields[3], float(fields[4]))
+            elif fields[0] == "setup" and len(fields) == 3:
+                setup[fields[1]] = float(fields[2])
             elif fields[0] == "cells" and len(fields) == 4:
                 cells[(fields[1], fields[2])] += int(fields[3])
             else:
@@ -42,7 +45,7 @@ def read(path):
     for state in STATES:
         if state not in summary or not endpoints[state]:
             raise SystemExit(f"{path}: no summary or no endpoints with scan_en {state}")
-    return summary, endpoints, cells
+    return summary, endpoints, cells, setup
 
 
 def corners_of(prefix):
@@ -59,7 +62,10 @@ def summary(args):
             raise SystemExit(f"expected LABEL=PREFIX, got {item}")
         cells_shown = False
         for corner in corners_of(prefix):
-            totals, endpoints, cells = read(f"{prefix}_{corner}.tsv")
+            totals, endpoints, cells, setup = read(f"{prefix}_{corner}.tsv")
+            if setup:
+                print(f"{label:12s} {corner} setup WNS by class: "
+                      + "; ".join(f"{cls} {slack:.1f}" for cls, slack in sorted(setup.items())))
             for state in STATES:
                 wns, tns, failing = totals[state]
                 by_class = collections.defaultdict(list)
@@ -92,8 +98,8 @@ def gap(args):
     print(f"{'corner':6s} {'class':10s} {'count':>6s} {'worst':>7s} {'p99':>7s} {'p90':>7s} {'median':>7s} "
           f"{'gain':>7s}")
     for corner in corners_of(args.before):
-        _, before, _ = read(f"{args.before}_{corner}.tsv")
-        _, after, _ = read(f"{args.after}_{corner}.tsv")
+        _, before, _, _ = read(f"{args.before}_{corner}.tsv")
+        _, after, _, _ = read(f"{args.after}_{corner}.tsv")
         losses = collections.defaultdict(list)
         for pin, (cls, slack) in before["released"].items():
             if pin not in after["released"] or slack > args.near:

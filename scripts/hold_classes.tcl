@@ -12,6 +12,8 @@
 # HC_OUT.tsv has, for each state of scan_en, a summary line and one line per endpoint:
 #   summary   STATE  WNS  TNS  FAILING
 #   endpoint  STATE  PIN  CLASS  SLACK
+# the worst setup slack of each endpoint class in mode func:
+#   setup  CLASS  SLACK
 # and one line per master of the hold buffers and hold cells (instances named hold<N> or
 # hold_eco_<N>) with their count by the class of endpoint that they reach:
 #   cells  MASTER  CLASS  COUNT
@@ -44,6 +46,10 @@ foreach lib [concat [corner_libs $corner] $macro_libs] {
 read_db $::env(HC_DB)
 set ::clock_tree_built 1
 set ::env(BOLGATANGA_MODE) func
+# HC_PERIOD (ps) times another period than the SDC's own
+if {[info exists ::env(HC_PERIOD)]} {
+  set ::env(BOLGATANGA_PERIOD) $::env(HC_PERIOD)
+}
 switch -- $rc {
   placement {
     read_sdc $flow_dir/bolgatanga.sdc
@@ -98,6 +104,19 @@ proc endpoint_class {path} {
 }
 
 set handle [open $out.tsv.new w]
+# worst setup slack by endpoint class, mode func
+set setup_worst {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100000000 -endpoint_path_count 1 \
+    -slack_max 1e6] {
+  set class [endpoint_class $path]
+  set slack [get_property $path slack]
+  if {![dict exists $setup_worst $class] || $slack < [dict get $setup_worst $class]} {
+    dict set setup_worst $class $slack
+  }
+}
+foreach class [lsort [dict keys $setup_worst]] {
+  puts $handle [format "setup\t%s\t%.2f" $class [dict get $setup_worst $class]]
+}
 foreach state {held released} {
   if {$state eq "released"} {
     unset_case_analysis [get_ports scan_en]
