@@ -17,9 +17,9 @@ Two revisions are delivered. The 980 ps base serves the current stepping at
 signed off at 980 ps. The ECO revision is made from it in timing ECO rounds
 on the routed database, with at most 4% of the base's placed standard cells
 touched and logic, flops, macros, pins, outline and clock tree frozen. One
-round of 82 threshold swaps brought it to 940 ps. A swap changes only a
+round of 24 threshold swaps brought it to 940 ps. A swap changes only a
 cell's implant layers, so both revisions have the same placement, wires,
-pins and clock tree, and their GDS differ only in the flavor of those 82
+pins and clock tree, and their GDS differ only in the flavor of those 24
 cells.
 
 ==================================== ===================== =====================
@@ -29,17 +29,17 @@ figure                               980 ps base           940 ps ECO revision
 input budget (45%)                   441 ps                423 ps
 output budget on ``m_axis`` (40%)    392 ps                376 ps
 sign-off configuration               ``bolgatanga``        ``bolgatanga_eco``
-setup WNS at SS                      +23.5 ps              +2.4 ps
-hold WNS at SS / FF                  +17.6 / +5.7 ps       +17.6 / +5.7 ps
-power in the workload run            118.3 mW              121.2 mW
-static drop VDD / VSS                2.42% / 1.69%         2.51% / 1.75%
-cells touched by the ECO                                   82 of 3,012 allowed
+setup WNS at SS                      +30.7 ps              +2.0 ps
+hold WNS at SS / FF                  +24.8 / +8.1 ps       +24.8 / +8.1 ps
+power in the workload run            118.0 mW              120.9 mW
+static drop VDD / VSS                2.52% / 1.67%         2.62% / 1.73%
+cells touched by the ECO                                   24 of 2,828 allowed
 ==================================== ===================== =====================
 
-The figures are sign-off's, from run r09 for the base and from round 1 for
+The figures are sign-off's, from run r10 for the base and from round 1 for
 the ECO revision. Between the two, the constraints and timing views differ
 (the SDC of mode ``func`` and the three Liberty models), and so do the
-database, GDS and netlist in the 82 swapped cells. Mode ``shift`` is the
+database, GDS and netlist in the 24 swapped cells. Mode ``shift`` is the
 same in both.
 
 Clock and reset
@@ -54,14 +54,14 @@ Port budgets count from the mean clock arrival at the block's registers, so
 the neighbouring stages must see the clock with that insertion delay. The
 table gives the arrivals on the extracted final layout with a
 ``BUFx4_ASAP7_75t_L`` driving ``clk``, as the SDC assumes (``make
-check-clock``, run r09). Both revisions have the same tree.
+check-clock``, run r10). Both revisions have the same tree.
 
 ====== ============ ========= ======= =========================
 corner mean arrival insertion skew    port registers, from mean
 ====== ============ ========= ======= =========================
-SS     262.2 ps     297.6 ps  63.4 ps within 22.2 ps
-TT     209.7 ps     243.1 ps  57.1 ps within 18.4 ps
-FF     183.4 ps     216.2 ps  54.9 ps within 16.9 ps
+SS     261.5 ps     294.5 ps  63.2 ps within 16.9 ps
+TT     209.1 ps     239.9 ps  54.1 ps within 16.6 ps
+FF     182.9 ps     213.2 ps  52.3 ps within 17.9 ps
 ====== ============ ========= ======= =========================
 
 The limits are 350 ps of insertion, 80 ps of skew, and port registers within
@@ -112,7 +112,9 @@ Scan
 on the east edge. Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds
 it at 1 with ``clk`` at 10 ns (100 MHz), which also opens every clock gate.
 The chains are stitched by location after global placement, so the RTL and
-the synthesized netlist tie ``scan_out`` to 0.
+the synthesized netlist tie ``scan_out`` to 0. After the clock tree is built,
+each chain is ordered again within its own flops by leaf clock net, so the
+order of the flops in each chain is the one that the final netlist gives.
 
 =================== =============================================
 chains              8, from ``scan_in[n]`` to ``scan_out[n]``
@@ -215,7 +217,7 @@ file                                contents
 =================================== ================================================
 ``layout/bolgatanga.odb``, ``.def`` routed and filled database
 ``layout/bolgatanga.gds``           GDS of the final layout
-``layout/bolgatanga.v``             final netlist, with scan and hold buffers
+``layout/bolgatanga.v``             final netlist, with scan, hold buffers and hold cells
 ``views/bolgatanga.lef``            abstract, signal pins on M4, supply pins on M9
 ``views/bolgatanga_SS.lib``, TT, FF timing models, one corner a session, without
                                     the clock's driving cell

@@ -563,7 +563,14 @@ and the floorplan stage swaps each for the ``SDFH`` flop of the same drive
 and threshold, with ``SE`` on ``scan_en``. The flops have QN outputs, so the
 chains invert. Eight chains are stitched by location after global placement,
 from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge.
-Until then the RTL ties ``scan_out`` to 0.
+Until then the RTL ties ``scan_out`` to 0. Once the clock tree is built, each
+chain is ordered again within its own flops, so that neighbours share a leaf
+clock net where they can: the flops of one leaf follow each other, and the
+leaves follow each other by the mean place of their flops in the first order.
+A hop from QN to SI within one leaf needs no hold cell, while a hop between
+two leaves takes the skew between them. At run r10's tree this took the hops
+between leaves from 3,415 of 7,440 to 511, the fewest that the chains'
+membership allows. Chain membership and lengths (8 x 931) do not change.
 
 The 27 clock gates are the kit's ``ICGx1`` cells behind the ``clock_gate``
 wrapper, with the test enable on ``scan_en``. The clock-tree stage sizes each
@@ -725,6 +732,28 @@ Timing budgets
   slack. Release 1.0 repaired against 940 ps instead, so its base met 940 ps
   as built and the ECO had nothing to change (design review D1).
 
+  Hold repair may use the kit's hold cells (``HB1xp67`` to ``HB4xp67``),
+  which stay don't-use for synthesis and setup repair. At FF with a light
+  load ``HB4xp67`` gives about 35 ps against about 12 ps for ``BUFx2``, at 1.4
+  times its area, so about 1.3 cells per memory input pin meet the macros'
+  50 ps hold time where release 1.1 needed about 3.7 buffers. The clock-tree
+  stage repairs hold with 5 ps of margin on placement parasitics. Global
+  route repairs each class of endpoint with its own margin, the worst loss
+  of hold slack of that class between global route and the extracted
+  database in run r09: 17 ps at memory inputs, 14.5 ps at SI pins and
+  8.5 ps at other register inputs and ports. The post-route threshold swaps
+  and the hold ECO stage take every endpoint within 8 ps of a miss, which is
+  release 1.1's FF hold at sign-off (5.7 ps) and about 2 ps of error between
+  the flow's timing and sign-off's.
+
+  The memory clocks arrive with the mean of their registers, with no
+  earlier offset. An earlier memory clock would take hold need off the macro
+  inputs and put it on their address and write-data setup, but the skew
+  check counts the memory clock pins and the ECO cannot change the tree. The
+  headroom at SS in run r09 (80 ps less 63.4 ps) is smaller than the
+  memories' matching error (up to 18 ps in run r05), so the hold cells carry
+  all of the hold need.
+
 ECO revision
   After netlist freeze the 980 ps database is signed off. It is then taken to
   940 ps in rounds on the routed database by resizing, Vt swaps, buffering
@@ -735,7 +764,7 @@ ECO revision
   0.94 ns), and logged in the runs table with WNS, TNS and instances changed.
 
   The 4% counts against the base's placed standard cells, fillers, taps
-  and end caps aside: 75,310 in run r09, so at most 3,012 cells may be
+  and end caps aside: 70,724 in run r10, so at most 2,828 cells may be
   added, removed, resized or moved in all rounds together. An added cell
   and a changed cell count alike. The frozen netlist is the base's final
   netlist. Round 0 is the base's final database timed at 940 ps with no

@@ -5,7 +5,9 @@ Each row is a run that decided something. Timing is at the SS corner with
 maximum RC, mode ``func``, 980 ps, 30 ps setup uncertainty and 5% derates
 (10% on the macros), with ideal clocks before the tree. Cells are counted in
 the synthesized netlist. The records below the table give the cause and the
-fix, and ``images/`` holds the layout pictures. The rounds of the 940 ps ECO
+fix, and ``images/`` holds the layout pictures: ``routed.png`` is the route stage's
+picture (``flow/layout_image.py`` on the routed DEF, run r10), and
+``routed_small.png`` is it scaled by ``convert routed.png -resize 240x280``. The rounds of the 940 ps ECO
 revision are in `eco.rst <eco.rst>`_.
 
 .. list-table::
@@ -166,6 +168,30 @@ revision are in `eco.rst <eco.rst>`_.
      - 0 router; 0 judged deck markers
      - 
      - 82 of 75,310 cells touched
+     - `eco.rst <eco.rst>`_
+
+   * - r10
+     - df0f156, f8cd80c, d7b6d7d
+     - base with hold cells, hold margins by class and chains by leaf;
+       ``signoff --release``
+     - +30.7 at 980 ps (SS, signoff)
+     - 0
+     - +8.1 FF, +14.2 TT, +24.8 SS (signoff), TNS 0
+     - 0
+     - 0 router; 0 judged deck markers
+     - 56.2% used
+     - 65,325; 70,724 placed, 2,194 hold buffers and cells
+     - `r10_hold_recovery.rst <r10_hold_recovery.rst>`_
+   * - r10, 940 ps
+     - f8cd80c, d7b6d7d
+     - ECO round 1 on the new base: 24 threshold swaps; ``signoff --release``
+     - -9.3 in round 0, +2.0 after round 1 (SS, signoff)
+     - -21.3 in round 0, 0 after
+     - +8.1 FF, +14.2 TT, +24.8 SS (signoff), TNS 0
+     - 0
+     - 0 router; 0 judged deck markers
+     - 
+     - 24 of 70,724 cells touched
      - `eco.rst <eco.rst>`_
 
 Cell counts at each ``CURVE_ITERATIONS`` value, from synthesis of the RTL of

@@ -1,22 +1,119 @@
 940 ps ECO revision: rounds
 ===========================
 
-The revision starts from the signed-off base of run r09: its final database
-and its final netlist, which is the netlist at freeze. Each round is a
-script in ``eco/`` that works on the previous round's database and saves
-its own under ``build/eco940/``. ``make signoff-eco`` runs them, then
-``signoff run signoff/bolgatanga_eco.toml`` and the project checks on the
-last round's database. At most 3,012 cells may be touched in all rounds
-together, which is 4% of the base's 75,310 placed standard cells.
+The revision starts from the signed-off base: its final database and its
+final netlist, which is the netlist at freeze. Each round is a script in
+``eco/`` that works on the previous round's database and saves its own under
+``build/eco940/``. ``make signoff-eco`` runs them, then ``signoff run
+signoff/bolgatanga_eco.toml`` and the project checks on the last round's
+database. Timing in the round rows is the round's own, one corner a session
+on extracted RC with sign-off's via resistances and the SDC read between two
+reads of the SPEF, which matched sign-off within 0.01 ps in run r07
+(``r07_correlation.txt``). The sign-off rows are ``signoff``'s.
 
-All figures are from the clean clone of run r09. Timing in the round rows is
-the round's own, one corner a session on extracted RC with sign-off's via
-resistances and the SDC read between two reads of the SPEF, which matched
-sign-off within 0.01 ps in run r07 (``r07_correlation.txt``). The sign-off
-rows are ``signoff``'s.
+Release 1.2 (run r10)
+---------------------
+
+The revision was made again from run r10's base, which holds 70,724 placed
+standard cells, so at most 2,828 cells may be touched in all rounds
+together. The rounds ran in the working build folder of run r10 (``make
+eco-revision``, 12 min 14 s) with the scripts of release 1.1 unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup WNS / TNS at SS, func (ps)
+     - hold WNS SS / TT / FF, scan_en held (ps)
+     - hold WNS SS / TT / FF, scan_en released (ps)
+     - resized
+     - Vt-swapped
+     - added, removed, moved
+     - budget used
+     - router markers
+     - sign-off
+   * - 0
+     - -9.3 / -21.3, 5 endpoints
+     - +24.8 / +14.2 / +8.1
+     - +13.1 / +10.4 / +8.0
+     - 0
+     - 0
+     - 0, 0, 0
+     - 0 of 2,828
+     - 0
+     - not a revision
+   * - 1
+     - +2.0 / 0
+     - +24.8 / +14.2 / +8.1
+     - +13.1 / +10.4 / +8.0
+     - 0
+     - 24
+     - 0, 0, 0
+     - 24 of 2,828 (0.8%)
+     - 0 (nothing routed)
+     - SIGNOFF PASS, also with ``--release``
+
+Round 0 failed at 5 endpoints at SS, where release 1.1's round 0 failed at
+52:
+
+.. code-block:: none
+
+   failing setup endpoints at SS by start and end unit
+        3  u_upsampler -> u_upsampler
+        2  u_parser -> u_upsampler
+
+From release 1.1's 1.3 to 1.4 swaps per failing endpoint, about 7 cells
+were expected. Round 1 took 10 endpoints below 2 ps in six iterations and
+swapped 24 cells (17 logic and 7 flops, LVT to SLVT); 10 candidates were
+refused for hold. The first guard (10 ps) held, and no hold WNS moved at
+any corner in either state of ``scan_en``.
+
+.. code-block:: none
+
+   [INFO FLW-0145] before: WNS -9.27 ps, TNS -21.34 ps, 10 endpoints below 2.0 ps
+   [INFO FLW-0147] after: WNS 2.00 ps, TNS 0.00 ps, 0 endpoints below 2.0 ps, 24 cells swapped, 10 skipped for hold
+   hold guard 10 ps
+
+``make check-eco-budget`` counts 24 of 70,724 cells touched (24 resized, all
+Vt swaps), budget 2,828, with flops, clock tree, ports, pins, die and core
+unchanged.
+
+Sign-off of round 1, first with ``--record`` (beside the base's) and, after
+its rows were committed, with ``--release`` inside ``make signoff``:
+
+.. code-block:: none
+
+   SIGNOFF PASS bolgatanga_eco: 32 passed; not applicable: antenna, levels
+
+``frozen`` passed all six items (logic, ports, pins, pin order, outline,
+clock tree) with ``cells_resized`` 24 and no cell added, removed or moved,
+and the touched-cell goal read 24 against 2,828.
+
+============================ ============ ============ ============
+figure (signoff, 940 ps)     SS           TT           FF
+============================ ============ ============ ============
+setup WNS, func              +2.0 ps      +217.5 ps    +288.8 ps
+setup WNS, shift (10 ns)     +5,593.0 ps  +5,708.7 ps  +5,771.8 ps
+hold WNS, func and shift     +24.8 ps     +14.2 ps     +8.1 ps
+============================ ============ ============ ============
+
+Setup and hold TNS are 0 everywhere. At 940 ps the workload draws 120.9 mW
+(91.9 mW in the memories; release 1.1: 121.2 mW), and the static drop is
+2.62% on VDD (18.3 mV) and 1.73% on VSS. The project checks on the round's database (``make
+eco-checks``) pass: scan shift through all eight chains, clock (the same
+figures as the base), utilization, SLVT share 14.0% (9,897 of 70,724),
+frozen macros and the ECO budget (24 of 70,724 touched, budget 2,828).
+
+Release 1.1 (run r09)
+---------------------
+
+The rows below are release 1.1's, kept as history. The revision started
+from the signed-off base of run r09, whose 75,310 placed standard cells
+allowed 3,012 touched cells. All figures are from the clean clone of run
+r09.
 
 Rounds
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +156,7 @@ Setup at TT and FF passes with a wide margin in every round (round 1:
 +220.0 and +305.9 ps), and mode ``shift`` runs at 10 ns.
 
 Round 0
--------
+~~~~~~~
 
 ``eco/round0.sh`` copies the base's final database, netlist and GDS
 unchanged and times them at 940 ps at SS, TT and FF (``eco/timing.tcl``).
@@ -83,7 +180,7 @@ needed 1.3 to 1.4 swaps per failing endpoint. For 52 endpoints that is about
 70 cells, 2.3% of the budget.
 
 Round 1
--------
+~~~~~~~
 
 ``eco/round1.sh`` swaps threshold flavors at SS (``eco/vt_swap.tcl``): on
 each endpoint with less than 2 ps of slack, the cell with the longest stage
@@ -146,7 +243,7 @@ figures as the base), utilization, SLVT share 13.2% (9,912 of 75,310),
 frozen macros and the ECO budget.
 
 Trials
-------
+~~~~~~
 
 The scripts were tried before the base was rebuilt, on the final database
 left in the working build folder by a development run of release 1.0's
