@@ -193,6 +193,18 @@ revision are in `eco.rst <eco.rst>`_.
      - 
      - 24 of 70,724 cells touched
      - `eco.rst <eco.rst>`_
+   * - r11
+     - d7b6d7d
+     - clean rebuild of release 1.2, both revisions, ``make signoff`` with
+       ``--release`` and ``make handoff`` (3 h 58 min 37 s)
+     - +30.7 at 980 ps, +2.0 at 940 ps (SS, signoff)
+     - 0
+     - +8.1 FF, +14.2 TT, +24.8 SS (signoff), TNS 0
+     - 0
+     - 0 router; 0 judged deck markers
+     - 56.2% used
+     - 65,325; 70,724 placed
+     - `r11_clean_rebuild.rst <r11_clean_rebuild.rst>`_
 
 Cell counts at each ``CURVE_ITERATIONS`` value, from synthesis of the RTL of
 commit 3a2ddb6 with only the package constant changed:

@@ -276,7 +276,9 @@ Power fell by only 0.3 mW at each period: the memories draw 90.1 mW of
 118.0 mW at 980 ps, and the hold buffers that went were on paths that
 toggle little. The 9,873 SLVT cells are 14.0% of fewer cells.
 
-What was not done in run r10: the release was not rebuilt from a clean
-checkout of its commit with an empty build folder (design review E1), so
-the hand-off manifests in ``r10_handoff_980.txt`` and
-``r10_handoff_940.txt`` come from this folder.
+Run r10 did not rebuild the release from a clean checkout of its commit
+with an empty build folder (design review E1), so the hand-off manifests in
+``r10_handoff_980.txt`` and ``r10_handoff_940.txt`` come from this folder.
+Run r11 (``r11_clean_rebuild.rst``) is that clean rebuild; it repeated
+every figure above and every file of these manifests but the SPEF views,
+whose headers carry the date.

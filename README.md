@@ -27,11 +27,12 @@ held 6,766, and 70,724 placed standard cells where it held 75,310. The
 change and move no cell or wire. Logic, flops, macros, pins, outline and
 clock tree are unchanged, as `frozen` confirms.
 
-Figures come from run r10 (`runs/r10_hold_recovery.rst`, `runs/eco.rst`),
-built in the working build folder from run r09's placed database, whose
-stages' inputs are unchanged. The release is commit d7b6d7d, whose
-sources and flow these are. Release 1.2 has not yet been rebuilt by one
-`make signoff` from a clean checkout of that commit (see Open).
+The release is commit d7b6d7d. Figures come from run r11
+(`runs/r11_clean_rebuild.rst`): one clean checkout of d7b6d7d with an empty
+build folder ran `make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_ECO_FLAGS=--release` and `make handoff`, and repeated every figure
+of run r10 (`runs/r10_hold_recovery.rst`, `runs/eco.rst`), the working run
+in which the release was built.
 
 | target | specification | 980 ps base | 940 ps ECO revision | where |
 |---|---|---|---|---|
@@ -60,7 +61,8 @@ sources and flow these are. Release 1.2 has not yet been rebuilt by one
 
 ## Release 1.2 against release 1.1
 
-Release 1.1's figures are run r09's; release 1.2's are run r10's.
+Release 1.1's figures are run r09's; release 1.2's are run r10's, which
+the clean rebuild (run r11) repeated.
 
 | figure | release 1.1 (r09) | release 1.2 (r10) |
 |---|---|---|
@@ -137,14 +139,10 @@ them.
 
 Open:
 
-- Release 1.2 has not been rebuilt by one `make signoff` from a clean
-  checkout of its release commit with an empty build folder. Run r10 built
-  the base in the working build folder from run r09's placed database (the
-  inputs of synthesis, floorplan and placement are unchanged), ran the hold
-  ECO stage a second time after fixing its crash, and ran the ECO round, the
-  views and sign-off there. Release 1.1's clean rebuild took 1 h 59 min on
-  eight threads. The hand-off manifests of release 1.2 therefore come from
-  run r10's folder, not from a clean rebuild.
+- The SPEF views in the hand-off carry the date of writing in their
+  header (`*DATE`), so their checksums in a manifest cannot be repeated by
+  a rebuild (design review E10). Run r11's SPEF views equal run r10's but
+  for that line; every other file of the manifests repeated.
 - The SI pins' margin at global route (14.5 ps, the worst loss of an SI pin
   in run r09) over-fixes: 238 of the 252 SI hold cells added at global route
   are needed at no corner. A margin of 8 ps took 33 cells in a trial.
@@ -167,9 +165,12 @@ Open:
 
 Release 1.2 is commit d7b6d7d: its sources, flow, sign-off configurations,
 views and recorded figures. Later commits change only records and documents.
-At that commit run r10's folder ran
-`make signoff SIGNOFF_FLAGS=--release SIGNOFF_ECO_FLAGS=--release`
-(78 min 21 s, `signoff: 5 passed, 0 failed`).
+Run r11 checked out that commit into a clean folder with an empty build
+folder and ran `make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_ECO_FLAGS=--release` (3 h 58 min 37 s on eight threads,
+`signoff: 5 passed, 0 failed`) and `make handoff` (15 s). Run r10 had run
+the same `make signoff` in its working folder at that commit (78 min 21 s
+for the sign-off steps alone), with the same verdicts and figures.
 
 - 980 ps base: SIGNOFF PASS with `--release`, 31 checks passed (`faults`
   5 of 5, `rebuilt` 6 of 6, `record` 16 of 16) and 3 with nothing to judge
@@ -180,10 +181,13 @@ At that commit run r10's folder ran
 - Project checks 6 of 6 on the base and 6 of 6 on the revision; the outlook
   at 940 ps as in round 0.
 - `signoff/pending` is empty for both.
-- `make handoff` wrote both hand-off folders from run r10's folder. Their
-  manifests are kept in `runs/r10_handoff_980.txt` and
-  `runs/r10_handoff_940.txt`; with the GDS now written without time stamps,
-  a clean rebuild can repeat every checksum in them.
+- The hand-off manifests of the clean rebuild are `runs/r11_handoff_980.txt`
+  and `runs/r11_handoff_940.txt`. Against run r10's
+  (`runs/r10_handoff_*.txt`), the database, DEF, GDS, netlist, LEF, Liberty
+  and SDC of both revisions have the same checksums; the SPEF views differ
+  only in the date in their header, and `runs/README.rst` and
+  `runs/eco.rst` because run r10's manifests were written from a later
+  commit.
 
 ## Release 1.1
 
@@ -256,4 +260,6 @@ r09 on eight threads the stages to the GDS took 2 h 10 min, the ECO round
 steps of both revisions 78 minutes. In run r10 the clock tree took 6 min,
 the ECO round 12 min, the views 16 min, and the sign-off steps of both
 revisions 78 min 21 s; a clean rebuild of release 1.1 took 1 h 59 min in
-all.
+all, and the clean rebuild of release 1.2 (run r11) 3 h 58 min 37 s, of
+which route took 68 min, the hold ECO stage 39 min and the two sign-off
+runs 58 min.
