@@ -15,6 +15,18 @@ RTL := $(wildcard rtl/*.sv)
 endif
 
 FLOW_COMMON := flow/config.tcl flow/platform.tcl
+
+# release 1.3 functional revision: patched sources, synthesis and final database (below)
+FIX_DIR := $(BUILD)/fix
+FIX_SRC := $(FIX_DIR)/src
+FIX_DESIGN_JSON := eco/fix/design.json
+FIX_PATCHES := $(sort $(wildcard eco/fix/*.patch))
+FIX_SYNTH_DIR := $(FIX_DIR)/synth
+FIX_SYNTH_NETLIST := $(FIX_SYNTH_DIR)/bolgatanga.v
+FIX_FINAL_DIR := $(FIX_DIR)/final
+FIX_FINAL_DB := $(FIX_FINAL_DIR)/bolgatanga.odb
+FIX_FINAL_GDS := $(FIX_FINAL_DIR)/bolgatanga.gds
+FIX_ECO_DIR := $(FIX_DIR)/eco
 SDC := flow/bolgatanga.sdc
 
 SYNTH_DIR := $(BUILD)/synth
@@ -26,14 +38,15 @@ GLOBAL_DB := $(PLACE_DIR)/global.odb
 PLACE_DB := $(PLACE_DIR)/bolgatanga.odb
 
 # A stage reruns when the content of its inputs changes, not their dates, so a
-# fresh checkout over a kept build folder reruns nothing that is unchanged.
+# fresh checkout over a kept build folder reruns nothing that is unchanged. Each make writes its
+# own temporary file (named with its process number), since two can run side by side.
 STAMPS := $(BUILD)/stamps
 
 define content_stamp
 $(STAMPS)/$(1).sha: FORCE
 	@mkdir -p $(STAMPS)
-	@cat $(2) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; cat $(2) | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call content_stamp,synth,flow/synth.tcl flow/abc.script $(FLOW_COMMON) $(DESIGN_JSON) $(RTL)))
@@ -85,9 +98,14 @@ check-floorplan: $(PLACE_DB)
 cases:
 	python3 tests/gen_cases.py
 
+# The base's generator writes every case but the release 1.3 size case, whose files come from the
+# patched generator (make fix-check-cases), so each compares only the files that it writes.
 check-cases:
+	rm -rf $(BUILD)/cases
 	python3 tests/gen_cases.py --out $(BUILD)/cases > /dev/null
-	diff -rq tests/cases $(BUILD)/cases
+	@failed=0; for file in $(BUILD)/cases/*; do \
+	  cmp -s $$file tests/cases/$$(basename $$file) || { echo "check-cases: $$(basename $$file) differs"; failed=1; }; \
+	done; test $$failed -eq 0
 
 # the top-level testbench on the RTL, outside sign-off
 BENCH_DIR := $(BUILD)/bench
@@ -112,7 +130,7 @@ function:
 	$(SIGNOFF) run signoff/bolgatanga.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := check-cases function flow-ci early check-floorplan
+CI_STEPS := check-cases fix-check-cases function fix-function-ci flow-ci early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -201,6 +219,7 @@ SCAN_DB ?= $(firstword $(wildcard $(BUILD)/final/bolgatanga.odb) $(PLACE_DB))
 SCAN_NETLIST ?= $(wildcard $(BUILD)/final/bolgatanga.v)
 CLOCK_DB ?= $(firstword $(wildcard $(BUILD)/final/bolgatanga.odb $(BUILD)/cts/bolgatanga.odb))
 CLOCK_SPEF ?=
+CLOCK_NEW_SINKS ?=
 VT_DB ?= $(firstword $(wildcard $(BUILD)/final/bolgatanga.odb $(BUILD)/cts/bolgatanga.odb) $(PLACE_DB))
 PROJECT_CHECKS := check-scan check-reset check-clock check-utilization check-vt check-latency
 
@@ -213,7 +232,7 @@ check-reset:
 	scripts/check_reset.sh -o $(CHECKS_DIR)/reset
 
 check-clock:
-	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD) scripts/check_clock.tcl
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_NEW_SINKS=$(CLOCK_NEW_SINKS) $(OPENROAD) scripts/check_clock.tcl
 
 check-utilization:
 	UTIL_FLOORPLAN_DB=$(FLOORPLAN_DB) $(if $(UTIL_LATER_DBS),UTIL_LATER_DBS="$(UTIL_LATER_DBS)") \
@@ -249,16 +268,66 @@ outlook: $(FINAL_DB)
 	  cat $(OUTLOOK_DIR)/$$corner.rpt; \
 	done
 
-# Sign-off: every stage to the GDS, then every signoff check in both modes, the project's own checks
-# on the final database and the 940 ps outlook, then the same for the ECO revision (make signoff-eco
-# alone runs the ECO part). It runs outside CI; a failing step does not stop the others.
+# Sign-off of release 1.3: every stage of the base to its GDS, the base's identity with release 1.2
+# by checksum, then the 980 ps functional revision and the 940 ps ECO revision, each with every
+# signoff check and the project's own checks. The base's identity and the functional revision's
+# sign-off run side by side. It runs outside CI; a failing step does not stop the others.
+# make signoff-base signs off the base alone, as in release 1.2.
 SIGNOFF_OUT := $(BUILD)/signoff/bolgatanga
-SIGNOFF_STEPS := signoff-run project-checks outlook signoff-eco-run eco-checks
+FIX_SIGNOFF_OUT := $(BUILD)/signoff/bolgatanga_fix
+SIGNOFF_STEPS := base-and-fix fix-checks signoff-eco-run eco-checks
 
-.PHONY: signoff signoff-run
-# SIGNOFF_FLAGS and SIGNOFF_ECO_FLAGS pass --release or --record (one of them a run) to the two runs.
-signoff-run: $(FINAL_GDS) views-980
+.PHONY: signoff signoff-run signoff-base signoff-fix-run fix-checks base-and-fix check-fix-touched
+# SIGNOFF_FLAGS, SIGNOFF_FIX_FLAGS and SIGNOFF_ECO_FLAGS pass --release or --record (one of them a
+# run) to the three configurations' runs.
+signoff-run: $(FINAL_GDS) views-base
 	$(SIGNOFF) run signoff/bolgatanga.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+
+BASE_STEPS := signoff-run project-checks outlook
+signoff-base: $(FINAL_GDS)
+	@passed=0; failed=0; \
+	for step in $(BASE_STEPS); do \
+	  echo "signoff-base: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff-base: $$step failed"; fi; \
+	done; \
+	echo "signoff-base: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-fix-run: $(FIX_FINAL_GDS) views-980
+	$(SIGNOFF) run signoff/bolgatanga_fix.toml -j 8 $(SIGNOFF_FIX_FLAGS) --out $(FIX_SIGNOFF_OUT)
+
+# the base's identity (its views on two threads) beside the functional revision's sign-off
+base-and-fix: $(FIX_FINAL_GDS)
+	@BOLGATANGA_THREADS=2 $(MAKE) --no-print-directory base-identity > $(BUILD)/check_base_identity.log 2>&1 & \
+	identity=$$!; \
+	$(MAKE) --no-print-directory signoff-fix-run; fix=$$?; \
+	wait $$identity; base=$$?; \
+	cat $(BUILD)/check_base_identity.log; \
+	test $$fix -eq 0 -a $$base -eq 0
+
+# project checks on the functional revision's final database; the clock check also confirms that
+# no clock gate is upstream of a flop that the patch adds
+FIX_CHECKS := check-scan check-clock check-utilization check-vt check-frozen-macros check-fix-touched
+fix-checks: $(FIX_FINAL_GDS)
+	@passed=0; failed=0; \
+	for check in $(FIX_CHECKS); do \
+	  echo "fix checks: $$check"; \
+	  if $(MAKE) --no-print-directory $$check SCAN_DB=$(FIX_FINAL_DB) SCAN_NETLIST=$(FIX_FINAL_DIR)/bolgatanga.v \
+	      CLOCK_DB=$(FIX_FINAL_DB) CLOCK_NEW_SINKS=$(FIX_ECO_DIR)/new_sinks.txt VT_DB=$(FIX_FINAL_DB) \
+	      CHECKS_DIR=$(BUILD)/checks_fix FM_BASE_DB=$(FINAL_DB) FM_ECO_DB=$(FIX_FINAL_DB) \
+	      UTIL_LATER_DBS="$(PLACE_DB) $(CTS_DB) $(FINAL_DB) $(FIX_FINAL_DB)"; then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "fix checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# cells touched by the functional change within 1% of the base's, no start cell moved, the count
+# set beside the estimate made before the change
+check-fix-touched:
+	ECO_BASE=$(FINAL_DB) ECO_FINAL=$(FIX_FINAL_DB) ECO_SHARE=0.01 ECO_NO_MOVES=1 \
+	  ECO_NEW_FLOPS=$(FIX_ECO_DIR)/new_sinks.txt ECO_ESTIMATE=$(FIX_ECO_DIR)/estimate.txt \
+	  $(OPENROAD) scripts/check_eco_budget.tcl
 
 signoff: $(FINAL_GDS)
 	@passed=0; failed=0; \
@@ -270,9 +339,10 @@ signoff: $(FINAL_GDS)
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The 940 ps ECO revision (signoff/bolgatanga_eco.toml): rounds on the base's final database, each in
-# eco/, each saving its own database under build/eco940/; the last round's is the revision's final.
-# Round 0 is the base timed at 940 ps, and its hold margins bind every later round.
+# The 940 ps ECO revision (signoff/bolgatanga_eco.toml): rounds on the 980 ps functional revision's
+# final database, each in eco/, each saving its own database under build/eco940/; the last round's
+# is the revision's final. Round 0 is that database timed at 940 ps, and its hold margins bind every
+# later round.
 ECO_REV_DIR := $(BUILD)/eco940
 ECO_REV_FINAL_DIR := $(ECO_REV_DIR)/final
 ECO_REV_FINAL := $(ECO_REV_FINAL_DIR)/bolgatanga.odb
@@ -283,8 +353,8 @@ ECO_TIMING := eco/timing.tcl eco/summary.sh $(FLOW_COMMON) $(SDC)
 $(eval $(call content_stamp,eco_r0,eco/round0.sh $(ECO_TIMING)))
 $(eval $(call content_stamp,eco_r1,eco/round1.sh eco/vt_swap.tcl flow/gds.py $(ECO_TIMING)))
 
-$(ECO_REV_DIR)/r0/bolgatanga.odb: $(FINAL_GDS) $(STAMPS)/eco_r0.sha
-	OPENROAD="$(OPENROAD)" eco/round0.sh $(FINAL_DIR) $(ECO_REV_DIR)/r0
+$(ECO_REV_DIR)/r0/bolgatanga.odb: $(FIX_FINAL_GDS) $(STAMPS)/eco_r0.sha
+	OPENROAD="$(OPENROAD)" eco/round0.sh $(FIX_FINAL_DIR) $(ECO_REV_DIR)/r0
 
 $(ECO_REV_DIR)/r1/bolgatanga.odb: $(ECO_REV_DIR)/r0/bolgatanga.odb $(STAMPS)/eco_r1.sha
 	OPENROAD="$(OPENROAD)" eco/round1.sh $(ECO_REV_DIR)/r0 $(ECO_REV_DIR)/r0 $(ECO_REV_DIR)/r1
@@ -297,12 +367,15 @@ $(ECO_REV_FINAL): $(ECO_REV_DIR)/$(ECO_LAST_ROUND)/bolgatanga.odb
 .PHONY: eco-revision signoff-eco signoff-eco-run eco-checks check-frozen-macros check-eco-budget
 eco-revision: $(ECO_REV_FINAL)
 
+FM_BASE_DB ?= $(FIX_FINAL_DB)
+FM_ECO_DB ?= $(ECO_REV_FINAL)
 check-frozen-macros:
-	FM_BASE=$(FINAL_DB) FM_ECO=$(ECO_REV_FINAL) $(OPENROAD) scripts/check_frozen_macros.tcl
+	FM_BASE=$(FM_BASE_DB) FM_ECO=$(FM_ECO_DB) $(OPENROAD) scripts/check_frozen_macros.tcl
 
-# touched cells within 4% of the base's, and flops, clock tree, ports, pins and outline unchanged
+# touched cells within 4% of the functional revision's, and flops, clock tree, ports, pins and
+# outline unchanged
 check-eco-budget:
-	ECO_BASE=$(FINAL_DB) ECO_FINAL=$(ECO_REV_FINAL) $(OPENROAD) scripts/check_eco_budget.tcl
+	ECO_BASE=$(FIX_FINAL_DB) ECO_FINAL=$(ECO_REV_FINAL) $(OPENROAD) scripts/check_eco_budget.tcl
 
 signoff-eco-run: $(ECO_REV_FINAL) views-940
 	$(SIGNOFF) run signoff/bolgatanga_eco.toml -j 8 $(SIGNOFF_ECO_FLAGS) --out $(ECO_SIGNOFF_OUT)
@@ -316,7 +389,7 @@ eco-checks: $(ECO_REV_FINAL)
 	  echo "eco checks: $$check"; \
 	  if $(MAKE) --no-print-directory $$check SCAN_DB=$(ECO_REV_FINAL) SCAN_NETLIST=$(ECO_REV_FINAL_DIR)/bolgatanga.v \
 	      CLOCK_DB=$(ECO_REV_FINAL) VT_DB=$(ECO_REV_FINAL) CHECKS_DIR=$(BUILD)/checks_eco \
-	      UTIL_LATER_DBS="$(PLACE_DB) $(CTS_DB) $(FINAL_DB) $(ECO_REV_FINAL)"; then \
+	      UTIL_LATER_DBS="$(PLACE_DB) $(CTS_DB) $(FINAL_DB) $(FIX_FINAL_DB) $(ECO_REV_FINAL)"; then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "eco checks: $$passed passed, $$failed failed"; \
@@ -334,20 +407,22 @@ signoff-eco: $(ECO_REV_FINAL)
 	test $$failed -eq 0
 
 # Hand-off views of each revision's final database: abstract LEF, Liberty and SPEF at SS, TT and FF,
-# and the SDC of both modes. GDS and netlist come from the final stage.
+# and the SDC of both modes. GDS and netlist come from the final stage. The 980 ps package is the
+# functional revision's (build/views/980) and the 940 ps package the ECO revision's; the base's
+# views (build/views/base) only show that the base is release 1.2's.
 VIEWS_SESSIONS := SS:func TT:func FF:func SS:shift
 VIEWS_NAMES := .lef _SS.lib _TT.lib _FF.lib _SS.spef _TT.spef _FF.spef _func.sdc _shift.sdc
 
 $(eval $(call content_stamp,views,flow/views.tcl $(FLOW_COMMON) $(SDC)))
 
-# views_rule: revision (period in ps), final database
+# views_rule: folder, period in ps, final database
 define views_rule
-$(BUILD)/views/$(1)/files.txt: $(2) $(STAMPS)/views.sha
+$(BUILD)/views/$(1)/files.txt: $(3) $(STAMPS)/views.sha
 	rm -rf $(BUILD)/views/$(1)
 	mkdir -p $(BUILD)/views/$(1)
 	@for session in $(VIEWS_SESSIONS); do \
 	  corner=$$$${session%:*}; mode=$$$${session#*:}; log=$(BUILD)/views/$(1)/$$$${corner}_$$$$mode.log; \
-	  VIEWS_DB=$(2) VIEWS_DIR=$(BUILD)/views/$(1) VIEWS_PERIOD=$(1) VIEWS_CORNER=$$$$corner VIEWS_MODE=$$$$mode \
+	  VIEWS_DB=$(3) VIEWS_DIR=$(BUILD)/views/$(1) VIEWS_PERIOD=$(2) VIEWS_CORNER=$$$$corner VIEWS_MODE=$$$$mode \
 	    $(OPENROAD) flow/views.tcl > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
 	  grep -h 'FLW-00' $$$$log | sed "s/^/views $(1) $$$$corner $$$$mode: /"; \
 	done
@@ -359,10 +434,12 @@ $(BUILD)/views/$(1)/files.txt: $(2) $(STAMPS)/views.sha
 	mv $$@.new $$@
 endef
 
-$(eval $(call views_rule,980,$(FINAL_DB)))
-$(eval $(call views_rule,940,$(ECO_REV_FINAL)))
+$(eval $(call views_rule,base,980,$(FINAL_DB)))
+$(eval $(call views_rule,980,980,$(FIX_FINAL_DB)))
+$(eval $(call views_rule,940,940,$(ECO_REV_FINAL)))
 
-.PHONY: views views-980 views-940 handoff commit-views
+.PHONY: views views-base views-980 views-940 handoff commit-views check-base-identity base-identity
+views-base: $(BUILD)/views/base/files.txt
 views-980: $(BUILD)/views/980/files.txt
 views-940: $(BUILD)/views/940/files.txt
 views: views-980 views-940
@@ -377,10 +454,103 @@ commit-views: views
 	done
 	git status --short views
 
-# Hand-off: one folder per revision with its database, GDS, netlist, views, limits, ECO scripts,
-# runs table and a manifest of checksums.
+# Hand-off: one folder per deliverable revision with its database, GDS, netlist, views, limits,
+# ECO scripts, runs table and a manifest of checksums.
+
+# The rebuilt base against release 1.2's hand-off manifest (run r11)
+check-base-identity:
+	scripts/check_base_identity.sh runs/r11_handoff_980.txt runs/r11_spef_body_980.txt $(FINAL_DIR) $(BUILD)/views/base
+
+base-identity: $(FINAL_GDS) views-base
+	$(MAKE) --no-print-directory check-base-identity
 HANDOFF_DIR := $(BUILD)/handoff
 
 handoff: views
-	flow/handoff.sh 980 $(FINAL_DIR) $(BUILD)/views/980 signoff/bolgatanga.toml $(HANDOFF_DIR)/bolgatanga_980
+	flow/handoff.sh 980 $(FIX_FINAL_DIR) $(BUILD)/views/980 signoff/bolgatanga_fix.toml $(HANDOFF_DIR)/bolgatanga_980
 	flow/handoff.sh 940 $(ECO_REV_FINAL_DIR) $(BUILD)/views/940 signoff/bolgatanga_eco.toml $(HANDOFF_DIR)/bolgatanga_940
+
+# Release 1.3 functional revision (980 ps): the patches in eco/fix/ applied to a copy of the RTL,
+# bench and model, synthesized with the base's script, and built into the base's final database by
+# a functional ECO (eco/fix/functional.sh).
+
+$(eval $(call content_stamp,fix_src,$(FIX_PATCHES) $(RTL) tb/bolgatanga_tb.sv model/bolgatanga_model.py tests/gen_cases.py))
+$(eval $(call content_stamp,fix_synth,flow/synth.tcl flow/abc.script $(FLOW_COMMON) $(FIX_DESIGN_JSON) $(FIX_PATCHES) $(RTL)))
+
+.PHONY: fix-sources fix-synth
+fix-sources: $(FIX_SRC)/files.txt
+fix-synth: $(FIX_SYNTH_NETLIST)
+
+$(FIX_SRC)/files.txt: $(STAMPS)/fix_src.sha
+	rm -rf $(FIX_SRC)
+	mkdir -p $(FIX_SRC)/tests
+	cp -r rtl tb model $(FIX_SRC)/
+	cp tests/gen_cases.py $(FIX_SRC)/tests/
+	for patch in $(FIX_PATCHES); do patch -s -p1 -d $(FIX_SRC) < $$patch || exit 1; done
+	cd $(FIX_SRC) && find . -type f | sort > files.txt
+
+$(FIX_SYNTH_NETLIST): $(FIX_SRC)/files.txt $(STAMPS)/fix_synth.sha
+	mkdir -p $(FIX_SYNTH_DIR)
+	DESIGN_JSON=$(FIX_DESIGN_JSON) SYNTH_DIR=$(FIX_SYNTH_DIR) $(YOSYS) -c flow/synth.tcl > $(FIX_SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(FIX_SYNTH_DIR)/synth.log; exit 1)
+	cat $(FIX_SYNTH_DIR)/units.rpt
+
+fix-check-cases: $(FIX_SRC)/files.txt
+	rm -rf $(FIX_DIR)/cases
+	python3 $(FIX_SRC)/tests/gen_cases.py --out $(FIX_DIR)/cases > /dev/null
+	diff -rq tests/cases $(FIX_DIR)/cases
+
+# the patched bench on the patched RTL, outside sign-off
+FIX_BENCH_DIR := $(FIX_DIR)/bench
+FIX_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FIX_DESIGN_JSON)"))["files"]))')
+FIX_BENCH_CASES := $(BENCH_CASES) size
+
+$(FIX_BENCH_DIR)/bolgatanga_tb: $(FIX_SRC)/files.txt
+	mkdir -p $(FIX_BENCH_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal --top-module bolgatanga_tb --Mdir $(FIX_BENCH_DIR)/obj -o ../bolgatanga_tb \
+	  $(FIX_RTL) $(addprefix $(FIX_SRC)/,$(BENCH_FILES)) > $(FIX_BENCH_DIR)/build.log 2>&1 \
+	  || (tail -20 $(FIX_BENCH_DIR)/build.log; exit 1)
+
+.PHONY: fix-check-cases fix-bench fix-function fix-function-ci
+fix-bench: $(FIX_BENCH_DIR)/bolgatanga_tb
+	@failed=0; for name in $(FIX_BENCH_CASES); do \
+	  $(FIX_BENCH_DIR)/bolgatanga_tb +case=$$name +period_ns=0.98 > $(FIX_BENCH_DIR)/$$name.log 2>&1; \
+	  result=$$(grep '^BENCH ' $(FIX_BENCH_DIR)/$$name.log | tail -1 | grep -c 'BENCH PASS' || true); \
+	  if [ "$$result" = 1 ] && ! grep -q 'BENCH FAIL' $(FIX_BENCH_DIR)/$$name.log; then echo "$$name: pass"; else echo "$$name: FAIL"; failed=1; fi; \
+	done; test $$failed -eq 0
+
+# the patched bench on the patched RTL in CI
+fix-function-ci: $(FIX_SRC)/files.txt
+	$(SIGNOFF) run signoff/bolgatanga_fix.toml --only lock,design,bench --out $(BUILD)/signoff/fix_ci
+
+# sign-off checks of the patched sources
+fix-function: $(FIX_SRC)/files.txt
+	$(SIGNOFF) run signoff/bolgatanga_fix.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/fix_function
+
+# The functional ECO: the patch is found by simulation (eco/fix/netlist_patch.py), then built,
+# placed, repaired and routed on the base's final database in one session (eco/fix/functional.tcl).
+# The final stage's script adds the fillers and writes the DEF and the netlist.
+$(eval $(call content_stamp,fix_eco,eco/fix/netlist_patch.py eco/fix/functional.tcl $(BACKEND_COMMON)))
+
+$(FIX_ECO_DIR)/bolgatanga.odb: $(FIX_SYNTH_NETLIST) $(FINAL_GDS) $(STAMPS)/fix_eco.sha
+	rm -rf $(FIX_ECO_DIR)
+	mkdir -p $(FIX_ECO_DIR)
+	openroad -python -no_splash -exit eco/fix/netlist_patch.py $(FINAL_DB) $(FIX_SYNTH_NETLIST) $(FIX_ECO_DIR) \
+	  > $(FIX_ECO_DIR)/patch.log 2>&1 || (tail -20 $(FIX_ECO_DIR)/patch.log; exit 1)
+	grep -h 'registers:\|patch:' $(FIX_ECO_DIR)/patch.log
+	FIX_DB=$(FINAL_DB) FIX_PATCH=$(FIX_ECO_DIR)/patch.json FIX_OUT=$(FIX_ECO_DIR) \
+	  $(OPENROAD) eco/fix/functional.tcl > $(FIX_ECO_DIR)/functional.log 2>&1 \
+	  || (tail -20 $(FIX_ECO_DIR)/functional.log; exit 1)
+	grep -h 'FLW-01[5-6][0-9]' $(FIX_ECO_DIR)/functional.log
+
+$(FIX_FINAL_DB): $(FIX_ECO_DIR)/bolgatanga.odb $(STAMPS)/final.sha
+	mkdir -p $(FIX_FINAL_DIR)
+	ECO_DB=$(FIX_ECO_DIR)/bolgatanga.odb FINAL_DIR=$(FIX_FINAL_DIR) $(OPENROAD) flow/final.tcl \
+	  > $(FIX_FINAL_DIR)/final.log 2>&1 || (tail -20 $(FIX_FINAL_DIR)/final.log; exit 1)
+
+$(FIX_FINAL_GDS): $(FIX_FINAL_DB) $(STAMPS)/gds.sha
+	klayout -zz -r flow/gds.py -rd def_file=$(FIX_FINAL_DIR)/bolgatanga.def -rd gds_file=$@ > $(FIX_FINAL_DIR)/gds.log 2>&1 \
+	  || (tail -20 $(FIX_FINAL_DIR)/gds.log; exit 1)
+
+.PHONY: fix-eco fix-final
+fix-eco: $(FIX_ECO_DIR)/bolgatanga.odb
+fix-final: $(FIX_FINAL_GDS)

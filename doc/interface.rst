@@ -150,7 +150,7 @@ outcome. Stream order means the order in which the beats are taken.
        estimate
      - Taken at once. The new size applies from the next thumbnail's first
        beat.
-     - ``registers``
+     - ``registers``, ``size``
    * - register write, later read of the same register
      - The read returns the written value, in stream order.
      - ``registers``, ``status``
@@ -174,7 +174,7 @@ outcome. Stream order means the order in which the beats are taken.
    * - frame first beat, open thumbnail
      - The thumbnail is dropped and gets no estimate. Its later beats find no
        thumbnail open and are dropped.
-     - ``lines``
+     - ``lines``, ``size``
    * - thumbnail first beat, active frame
      - The frame ends (one frame error). Its later pixel beats lie outside a
        frame, pass with ``a = 0`` and count as pixel errors.
@@ -208,8 +208,10 @@ Testbench
 
 The top-level testbench checks every output beat against the reference
 model, including the pixel latency of every pixel beat and the order and
-content of every status beat. It has eleven runs, and all pass at
-``CURVE_ITERATIONS`` = 3.
+content of every status beat. It has twelve runs, and all pass on the
+patched RTL at ``CURVE_ITERATIONS`` = 3. The ``size`` run needs the size
+check, so it is run on the patched RTL only. Release 1.2's RTL fails it by a
+time-out.
 
 ============= ====================================================================
 run           what it covers
@@ -236,9 +238,14 @@ run           what it covers
 ``lines``     stray pixels, short and long lines, frames ended by a thumbnail
               and by the next frame
 ``random``    a random mix of all of the above
+``size``      sizes 0, 61 to 63 and 35 to 63 in each direction, one-beat
+              thumbnails bad after good, good after bad and first after reset,
+              bad thumbnails between good ones with frames on both sides and
+              writes waiting, ``STATUS`` bit 6 against the model
 ============= ====================================================================
 
 The memory words written by the last six beats before a reset are treated as
 unknown by the model, so the memory writes of beats around a reset are not
-checked. ``STATUS`` bits 0, 2 and 3 are not compared, since they depend on how
-far an estimate has got.
+checked. Every bit of every status beat is compared. The cases read ``STATUS``
+only where no estimate can be running, so that bits 0, 2 and 3 are fixed, and
+the model refuses a read of ``STATUS`` anywhere else.

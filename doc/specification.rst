@@ -22,8 +22,27 @@ no pixel uses.
 The block is one level, ``bolgatanga``, implemented flat on ASAP7 with the
 kit's fakeram macros. It is built with ``CURVE_ITERATIONS`` = 3, the value
 whose synthesized size is nearest the planned 52,000 cells. It is signed off
-at 980 ps (base revision) and then taken to 940 ps by timing ECO on the routed
-database.
+at 980 ps and then taken to 940 ps by timing ECO on the routed database.
+
+Release 1.3 adds a check of the thumbnail size (section Ordering rules,
+Thumbnail size), made as a functional ECO on the signed-off layout of release
+1.2. The chain has three revisions:
+
+=========================== ============================= ======== ==========
+revision                    start                         period   size check
+=========================== ============================= ======== ==========
+base (release 1.2 layout)   RTL of release 1.2            980 ps   no
+980 ps functional revision  the base's final database     980 ps   yes
+940 ps revision             the 980 ps functional         940 ps   yes
+                            revision's final database
+=========================== ============================= ======== ==========
+
+The base is the start of the chain and is not delivered. Its RTL is the one
+in ``rtl/``, which is release 1.2's. The two deliverable revisions are built
+from the patched RTL, which is ``rtl/`` with the release 1.3 RTL patch
+(``eco/fix/rtl.patch``) applied. Apart from the size check and ``STATUS``
+bit 6, the revisions behave alike. Nothing on the pixel path, the throughput,
+the latency, the estimator's time or any other register changes.
 
 Rates and sizes
 ---------------
@@ -211,11 +230,27 @@ index  name               access reset       description
                                              pointwise shift in ``[12:8]``
 ====== ================== ====== =========== ===================================
 
-Writes keep only the listed bits. ``STATUS`` bit 0 is set while an estimate
-runs, bit 1 while a frame is active, bits 2 and 3 are the valid bits of banks
-0 and 1, bit 4 is the bank of the active (or last) frame and bit 5 the bank
-of the next frame. Bits 0, 2 and 3 depend on how far an estimate has got, so
-tests do not compare them.
+Writes keep only the listed bits. The ``STATUS`` bits are read-only and
+reset to 0:
+
+===== ========================================================================
+bit   meaning
+===== ========================================================================
+0     an estimate runs
+1     a frame is active
+2     bank 0 is valid
+3     bank 1 is valid
+4     bank of the active (or last) frame
+5     bank of the next frame
+6     size error: set when a thumbnail closes with a bad size and cleared
+      when one closes with a good size (section Ordering rules, Thumbnail
+      size). A thumbnail dropped by a frame's first beat never closes and
+      leaves the bit unchanged. The base has no size check, and there the
+      bit reads as 0.
+===== ========================================================================
+
+Bits 0, 2 and 3 change when an estimate starts and ends, so a read gives a
+fixed value only where no estimate can be running.
 
 ``PIXEL_ERRORS`` counts, one each: a pixel beat outside an active frame, a
 pixel beat past the programmed width of its line, and a line that ends
@@ -229,11 +264,20 @@ The geometry registers (``FRAME_WIDTH``, ``FRAME_HEIGHT``, ``STEP_*``,
 ``PHASE_*``) take effect at the next frame's first beat, and a frame keeps the
 values it started with. ``THUMB_WIDTH`` and ``THUMB_HEIGHT`` are latched at a
 thumbnail's first beat and kept with the map set built from it. The host must
-keep ``STEP_X`` and ``STEP_Y`` at most 8192 (the frame at least 8 times the
-thumbnail in each direction) and ``PHASE_X`` and ``PHASE_Y`` between -65536
-and 0 (-1.0 to 0.0). The reset values suit 3840x2160 frames and a 60x34
-thumbnail with centre-aligned sampling: step ``round(65536*60/3840)`` and
+keep ``THUMB_WIDTH`` at 1 to 60 and ``THUMB_HEIGHT`` at 1 to 34, ``STEP_X``
+and ``STEP_Y`` at most 8192 (the frame at least 8 times the thumbnail in each
+direction) and ``PHASE_X`` and ``PHASE_Y`` between -65536 and 0 (-1.0 to
+0.0). The reset values suit 3840x2160 frames and a 60x34 thumbnail with
+centre-aligned sampling: step ``round(65536*60/3840)`` and
 ``round(65536*34/2160)``, phase ``step/2 - 32768``.
+
+A thumbnail size outside these ranges is still not allowed. In release 1.3
+such a thumbnail is dropped and reported in ``STATUS`` bit 6, so one camera
+context programmed wrongly no longer stops the engine for the others. The
+base has no check. There a height of 0 (and sizes such as 63x63) hangs the
+estimator until reset, and every later thumbnail and weight write waits for
+it. Other bad sizes (width 0 with a height of at least 1, 61x3, 4x35) finish
+an estimate on garbage.
 
 Ordering rules
 --------------
@@ -251,9 +295,32 @@ Thumbnails
   no thumbnail open is dropped. A first beat while a thumbnail is open starts
   that thumbnail again. A frame's first beat while a thumbnail is open drops
   the thumbnail, which then gets no estimate, so that no thumbnail closes
-  while a frame is active. The estimate starts at the ``tlast`` and runs
-  until the map set is complete. A thumbnail with fewer beats than its size
-  gives maps from whatever the store held at the missing places.
+  while a frame is active. The estimate of a thumbnail of a good size
+  (below) starts at the ``tlast`` and runs until the map set is complete. A
+  thumbnail with fewer beats than its size gives maps from whatever the store
+  held at the missing places.
+
+Thumbnail size
+  Widths 1 to 60 with heights 1 to 34 are good sizes and are estimated as
+  described here. Any other size (width 0 or 61 to 63, height 0 or 35 to 63)
+  is bad. A thumbnail of a bad size gets no estimate and changes no bank
+  state: its close does not start an estimate, moves no bank pointer and
+  clears no valid bit, so frames pair with map sets as if the thumbnail had
+  never closed.
+
+  The size is judged at the thumbnail's first beat from the live
+  ``THUMB_WIDTH`` and ``THUMB_HEIGHT``, which are the values that the capture
+  latches at that beat, and the verdict is kept in a flop beside the latched
+  size. At the close, the first-beat flag picks the live verdict or the kept
+  one. A one-beat thumbnail (first beat and ``tlast`` together) is therefore
+  judged by its own size, not by the size of the thumbnail before it or the
+  reset value. A size written while a thumbnail is open does not change that
+  thumbnail's verdict, because the verdict was taken at its first beat.
+
+  A thumbnail of width 0 still writes its beats into the thumbnail store, up
+  to 64 per row, although no estimate reads them. This is a known weakness.
+  The next thumbnail rewrites the store from address 0, so it shows only if a
+  later thumbnail sends fewer beats than its size.
 
 Pairing of frames with map sets
   There are two map banks. A frame uses the bank of the newest thumbnail
@@ -264,6 +331,14 @@ Pairing of frames with map sets
   bank that is not the next frame's. Because a thumbnail's first beat ends an
   active frame, the bank that an estimate writes is never read by an active
   frame, and an estimate never waits for a bank.
+
+  A thumbnail of a bad size counts as never closed. For example, take the
+  order thumbnail N+1, frame N, thumbnail N+2 of a bad size, frame N+1,
+  thumbnail N+3, frame N+2, thumbnail N+4, frame N+3. Frame N+1 uses
+  thumbnail N+1's maps as usual. No thumbnail closed between the first beats
+  of frames N and N+1, so frame N+2 keeps frame N+1's bank and uses
+  thumbnail N+1's maps again. Thumbnail N+3's estimate writes the other
+  bank, and frame N+3 uses its maps.
 
 Map validity
   Each bank has a valid bit, cleared when an estimate into it starts and set
@@ -291,6 +366,15 @@ Waiting
   Every wait ends by itself, because an estimate always completes and the
   status FIFO drains into the empty output slots that the waiting beats
   leave.
+
+  The estimator's busy term in these waits sees every thumbnail close, also
+  one of a bad size, because the size check leaves the input hold as it was.
+  A beat that must wait for an idle estimator (a thumbnail's first beat, a
+  weight write data beat or a ``LAYER_SHIFT`` write data beat) and is offered
+  right behind a bad close is therefore held for one cycle. Since no
+  estimate runs, the held beat then goes on, the weight and register writes
+  behind it are taken as if no thumbnail had closed, and the next thumbnail
+  of a good size is estimated as usual.
 
 Arithmetic
 ----------
@@ -532,8 +616,33 @@ map G, bank 1           ``fakeram_256x64``   ``u_maps.g_bank[1].g_color[1].u_map
 map B, bank 1           ``fakeram_256x64``   ``u_maps.g_bank[1].g_color[2].u_map.u_macro``
 ======================= ==================== ======================================================
 
-The thumbnail store uses at most 2,040 of its words and each map at most 255. Figures that
-depend on the macros' timing rest on a typical-only model and are estimates.
+A thumbnail of a good size uses at most 2,040 words of the thumbnail store, and each map
+uses at most 255. A thumbnail of a bad size sent in full writes up to its own size (3,969
+beats at 63 x 63), so its 11-bit address can wrap to 0, but no estimate reads those words.
+Figures that depend on the macros' timing rest on a typical-only model and are estimates.
+
+Two control mutants of the wrappers cannot be seen at the ports, and no bench case can kill
+them. In the 256x64 wrapper, ``we_q`` stuck at 0 in the logic of ``read_q`` makes a write
+load ``rdata`` three cycles later too. Every consumer takes ``rdata`` only three cycles after
+its own read, with no reset in between, and then both designs hold the same word, since the
+macro's write pins and contents never differ. The MAC array sums a line-buffer or weight
+operand only for an operation that the reset ``stage_kind`` pipeline carries to stage 5
+(``sum_enable``), and that operand was taken at stage 3, when its read returned. The
+line-buffer write-back copies taps read in the same slot, and ``row_back``, ``at_left`` and
+``at_right`` leave out exactly the padded cases in which no read was made. Arrivals write all
+64 bits from ``arrival_data``. The weight memories are written only while no estimate runs
+and read only while one does. The upsampler takes map data only when ``returning``, from the
+bank read three cycles before, and a bank is written only while its valid bit is clear, so no
+live frame reads it. In the thumbnail store's wrapper, a lost reset of ``ce_q`` lets ``ce_q``
+load ``ce`` during reset. ``running`` and the parser's ``in_valid`` clear in the first reset
+cycle, so ``ce`` is 0 for the rest of a reset of two cycles or more (the minimum is four), and
+the only difference is one read of the macro while ``read_q`` is held at 0. After a one-cycle
+reset the stale word reaches ``thumb_data``, which feeds only the MAC array's thumbnail operand
+and is never summed for the same reason as above. The wrapper half of the first argument was
+model-checked (abc pdr, proved); the wrapper half of the second did not finish within
+15 minutes, and the consumer halves of both were checked only by comparing the design with
+both mutants in simulation, over every bench case restarted after random resets of 1 to 12
+cycles (about 82 million cycles), where no output differed.
 
 Clocks, reset, modes and test
 -----------------------------
@@ -754,8 +863,49 @@ Timing budgets
   memories' matching error (up to 18 ps in run r05), so the hold cells carry
   all of the hold need.
 
+Functional ECO (release 1.3)
+  The size check is built into the base's final database without a new
+  layout. The patched RTL is synthesized with the base's script, and
+  ``eco/fix/netlist_patch.py`` finds the patch by simulation: both netlists
+  get the same random values at every register output, macro output and
+  input port (half of the patterns give each register word a small number,
+  so that decodes of an index against a constant are reached), with
+  ``scan_en`` at 0, and every net gets a signature and the set of sources in
+  its cone. A register whose data input differs in either is changed, and so
+  is every register that a new register reaches, because random values can
+  miss a rare case such as the read of one register index. Each changed
+  register's fan-in cone is copied from the patched netlist back to the
+  first nets that the base already has with the same signature and sources,
+  and a register that the base lacks becomes a scan flop. The same
+  comparison of the base's own synthesis against its final database finds no
+  changed register, which shows that the method does not see changes where
+  there are none.
+
+  ``eco/fix/functional.tcl`` then builds the cells in one session on the
+  base's final database. The gates that the changed registers no longer read
+  are swept, starting from the nets that lost a register input, so the tree's
+  dummy loads are never looked at. A new logic cell starts at the mean place
+  of the cells that it connects to, the fillers within 1.5 um and two rows
+  of it are taken out, and the legalizer moves only the new cells, with every
+  start cell locked. Each new flop takes the clock leaf, the scan enable net
+  and the chain position of a named register beside it: ``kept_good`` follows
+  ``u_estimator.u_capture.open`` and ``size_error`` follows
+  ``u_sequencer.estimate_running``, both on leaves of the ungated ``clk``
+  branch, which the stage checks. The patch's endpoints are timed on
+  placement parasitics at both corners with ``scan_en`` released, and any
+  below the route stage's SI margin (14.5 ps) gets a delay cell. The nets
+  whose pins changed lose their wires and are routed again in one
+  incremental global and detailed route, and the final stage fills the gaps.
+
+  The patch touches at most 1% of the base's 70,724 placed standard cells
+  (707), counting added, removed, resized and moved cells, and moves no
+  start cell. ``netlist_patch.py`` writes its estimate before the change and
+  ``make check-fix-touched`` counts the result against it.
+
 ECO revision
-  After netlist freeze the 980 ps database is signed off. It is then taken to
+  After netlist freeze the 980 ps database is signed off. In release 1.3 the
+  ECO starts from the 980 ps functional revision, which carries the size
+  check, and not from the base. It is taken to
   940 ps in rounds on the routed database by resizing, Vt swaps, buffering
   and moves, with at most 4% of instances touched in total. Logic function,
   flops, macro placement, pins, outline and the clock tree stay frozen. Each
@@ -763,11 +913,12 @@ ECO revision
   configuration (same limits, a frozen table and a period goal of at most
   0.94 ns), and logged in the runs table with WNS, TNS and instances changed.
 
-  The 4% counts against the base's placed standard cells, fillers, taps
-  and end caps aside: 70,724 in run r10, so at most 2,828 cells may be
-  added, removed, resized or moved in all rounds together. An added cell
-  and a changed cell count alike. The frozen netlist is the base's final
-  netlist. Round 0 is the base's final database timed at 940 ps with no
+  The 4% counts against the functional revision's placed standard cells,
+  fillers, taps and end caps aside: 70,768 in run r12, so at most
+  2,830 cells may be added, removed, resized or moved in all rounds
+  together. An added cell and a changed cell count alike. The frozen netlist
+  is the functional revision's final netlist. Round 0 is that revision's
+  final database timed at 940 ps with no
   change, and its hold WNS at each corner, with ``scan_en`` held and
   released, is the floor that every later round keeps.
 
@@ -868,7 +1019,7 @@ Unit interfaces
   signal                from                  to                   meaning
   ===================== ===================== ==================== ===============================================
   ``estimate_busy``     ``curve_estimator``   parser               an estimate runs, or the stage-0 beat closes a
-                                                                   thumbnail
+                                                                   thumbnail of any size
   ``status_full``       ``config_regs``       parser               the FIFO could not answer one more beat
   ``frame_last_line``   ``frame_sequencer``   parser               a pixel beat taken now is in the active frame's
                                                                    last line
@@ -881,9 +1032,11 @@ Unit interfaces
   ``estimate_width``,   ``curve_estimator``   upsampler            thumbnail size latched at the first beat
   ``estimate_height``
   ``estimate_done``     ``curve_estimator``   sequencer            one-cycle pulse when the maps are complete
+  ``thumb_good``        ``curve_estimator``   sequencer            size verdict for a close at stage 0: the live
+                                                                   size at a first beat, else the kept verdict
   ``pixel_error``,      ``frame_sequencer``   ``config_regs``      one-cycle error events
   ``frame_error``
-  ``status_flags``      ``frame_sequencer``   ``config_regs``      ``STATUS`` bits 5 to 0
+  ``status_flags``      ``frame_sequencer``   ``config_regs``      ``STATUS`` bits 6 to 0
   ``map_bank``,         ``frame_sequencer``   upsampler            next frame's bank, beat gets a parameter,
   ``map_beat``,                                                    frame reads valid maps
   ``map_live``

@@ -7,7 +7,8 @@
 # again and no cell moves. They are chosen at SS from the previous round's timing, and the result is
 # timed at SS, TT and FF (eco/timing.tcl). The round stands only if hold at every corner, with
 # scan_en held and released, is no worse than in round 0, the base; otherwise the swaps are chosen
-# again with a larger hold guard. What setup still misses is left to the next round.
+# again from logic cells only, and then with larger hold guards. What setup still misses is left to
+# the next round.
 set -euo pipefail
 
 if [ $# -ne 3 ]; then
@@ -55,12 +56,18 @@ done
 rm -rf "$round"
 mkdir -p "$round"
 accepted=""
-for guard in 10 20 30; do
-  attempt=$round/guard_$guard
+# A flop swapped to a faster flavor loads its clock leaf differently, which can move the mean clock
+# arrival that the port delays count from, and with it the hold of every input port path (1.4 ps at
+# TT in run r12). After the first attempt, only logic cells are swapped.
+for choice in 10:all 10:logic 20:logic 30:logic; do
+  guard=${choice%:*}
+  cells=${choice#*:}
+  attempt=$round/guard_${guard}_$cells
   mkdir -p "$attempt"
   VS_DB=$previous/bolgatanga.odb VS_SPEF=$previous/timing.spef VS_PERIOD=$period \
-    VS_HOLD="$previous/timing_*.tsv" VS_FLOOR="$floors" VS_GUARD=$guard VS_TARGET=2.0 VS_OUT=$attempt \
-    $openroad "$eco_dir/vt_swap.tcl" > "$attempt/swap.log" 2>&1 || { tail -20 "$attempt/swap.log"; exit 1; }
+    VS_HOLD="$previous/timing_*.tsv" VS_FLOOR="$floors" VS_GUARD=$guard VS_CELLS=$cells VS_TARGET=2.0 \
+    VS_OUT=$attempt $openroad "$eco_dir/vt_swap.tcl" > "$attempt/swap.log" 2>&1 \
+    || { tail -20 "$attempt/swap.log"; exit 1; }
   grep 'FLW-014[57]' "$attempt/swap.log"
   time_round "$attempt"
 
@@ -70,7 +77,7 @@ for guard in 10 20 30; do
       before=$(hold_wns "$base" $corner $state)
       after=$(hold_wns "$attempt" $corner $state)
       if awk -v a="$after" -v b="$before" 'BEGIN { exit !(a < b) }'; then
-        echo "round1: guard $guard ps: hold at $corner, scan_en $state, $after ps below the base's $before ps"
+        echo "round1: guard $guard ps, $cells cells: hold at $corner, scan_en $state, $after ps below the base's $before ps"
         failed=1
       fi
     done
@@ -81,7 +88,7 @@ for guard in 10 20 30; do
   fi
 done
 if [ -z "$accepted" ]; then
-  echo "round1: hold fell below the base's at every guard" >&2
+  echo "round1: hold fell below the base's in every attempt" >&2
   exit 1
 fi
 
@@ -93,7 +100,7 @@ klayout -zz -r "$flow_dir/gds.py" -rd def_file="$round/bolgatanga.def" -rd gds_f
   > "$round/gds.log" 2>&1 || { tail -20 "$round/gds.log"; exit 1; }
 
 {
-  echo "hold guard ${accepted##*_} ps"
+  echo "hold guard $guard ps, $cells cells swapped"
   "$eco_dir/summary.sh" "$round"
 } > "$round/summary.txt"
 cat "$round/summary.txt"

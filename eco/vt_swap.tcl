@@ -14,6 +14,7 @@
 # also speeds its shift path from QN to the next SI. A cell is taken only if its
 # hold slack through an output pin, with scan_en released, is at least VS_GUARD ps above the
 # base's hold WNS at every corner (VS_FLOOR), as read from the VS_HOLD tables of eco/timing.tcl.
+# With VS_CELLS=logic no flop is swapped.
 # The swaps go to VS_OUT/swaps.txt, and the database, DEF and netlist to VS_OUT/bolgatanga.*.
 
 set flow_dir [file join [file dirname [info script]] .. flow]
@@ -113,6 +114,9 @@ proc eligible {inst} {
   set name [$inst getName]
   set master [$inst getMaster]
   if {[string match ICG* [$master getName]] || [dict exists $frozen_cells $name]} {
+    return 0
+  }
+  if {[info exists ::env(VS_CELLS)] && $::env(VS_CELLS) eq "logic" && [$master isSequential]} {
     return 0
   }
   if {[dict exists $hold_room $name] && [dict get $hold_room $name] < $guard} {

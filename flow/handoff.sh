@@ -32,7 +32,7 @@ cp signoff/bolgatanga.limits.toml signoff/bolgatanga.power.toml "$config" "$out/
 # ECO scripts: the base's hold ECO stage and the rounds of the 940 ps revision
 cp flow/hold_eco.sh flow/hold_endpoints.tcl flow/hold_eco.tcl flow/outlook.tcl "$out/scripts/"
 mkdir -p "$out/scripts/eco"
-cp eco/* "$out/scripts/eco/"
+cp -r eco/* "$out/scripts/eco/"
 
 # runs table
 cp runs/README.rst runs/eco.rst runs/signoff.csv "$out/runs/"

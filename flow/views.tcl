@@ -58,6 +58,18 @@ if {$routed} {
   if {![file exists $spef_file]} {
     utl::error FLW 80 "extraction left nothing to write to [file tail $spef_file]"
   }
+  # The header's write date is left empty, so that a rebuild gives the same file. The reader
+  # needs the line itself.
+  set handle [open $spef_file]
+  set spef_text [read $handle]
+  close $handle
+  if {![regsub {\n\*DATE "[^"\n]*"\n} $spef_text "\n*DATE \"\"\n" spef_text]} {
+    utl::error FLW 81 "[file tail $spef_file] has no *DATE line in its header"
+  }
+  set handle [open $spef_file w]
+  puts -nonewline $handle $spef_text
+  close $handle
+  unset spef_text
   read_spef $spef_file
 } else {
   estimate_parasitics -placement -spef_file $spef_file

@@ -15,16 +15,31 @@ bolgatanga,timed_endpoints,32150
 bolgatanga,wire_length_um,356405
 bolgatanga_eco,bench_estimator_cycles,716053
 bolgatanga_eco,bench_pixels_per_cycle,2
-bolgatanga_eco,cell_area_um2,9348.08
+bolgatanga_eco,cell_area_um2,9351.45
 bolgatanga_eco,core_area_um2,40450.8
 bolgatanga_eco,die_area_um2,42214.3
-bolgatanga_eco,eco_touched,24
+bolgatanga_eco,eco_touched,51
 bolgatanga_eco,excepted_endpoints,0
 bolgatanga_eco,exceptions,2
-bolgatanga_eco,hold_slack_ns,0.008054
+bolgatanga_eco,hold_slack_ns,0.007177
 bolgatanga_eco,period_ns,0.94
-bolgatanga_eco,power_mw,120.924
-bolgatanga_eco,setup_slack_ns,0.002004
-bolgatanga_eco,synth_cells,70724
-bolgatanga_eco,timed_endpoints,32150
-bolgatanga_eco,wire_length_um,356405
+bolgatanga_eco,power_mw,120.93
+bolgatanga_eco,setup_slack_ns,0.002134
+bolgatanga_eco,synth_cells,70768
+bolgatanga_eco,timed_endpoints,32158
+bolgatanga_eco,wire_length_um,358398
+bolgatanga_fix,bench_estimator_cycles,716053
+bolgatanga_fix,bench_pixels_per_cycle,2
+bolgatanga_fix,cell_area_um2,9351.45
+bolgatanga_fix,core_area_um2,40450.8
+bolgatanga_fix,die_area_um2,42214.3
+bolgatanga_fix,excepted_endpoints,0
+bolgatanga_fix,exceptions,2
+bolgatanga_fix,fix_touched,178
+bolgatanga_fix,hold_slack_ns,0.007177
+bolgatanga_fix,period_ns,0.98
+bolgatanga_fix,power_mw,117.998
+bolgatanga_fix,setup_slack_ns,0.018166
+bolgatanga_fix,synth_cells,65235
+bolgatanga_fix,timed_endpoints,32158
+bolgatanga_fix,wire_length_um,358398

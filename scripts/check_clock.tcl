@@ -1,5 +1,5 @@
 # Clock insertion delay, skew and port-register offsets of a database with a built tree
-#   CLOCK_DB=build/cts/bolgatanga.odb [CLOCK_SPEF=file.spef] openroad -exit scripts/check_clock.tcl
+#   CLOCK_DB=build/cts/bolgatanga.odb [CLOCK_SPEF=file.spef] [CLOCK_NEW_SINKS=file] openroad -exit scripts/check_clock.tcl
 
 source flow/config.tcl
 source flow/platform.tcl
@@ -17,10 +17,75 @@ if {[info exists ::env(CLOCK_DB)] && $::env(CLOCK_DB) ne ""} {
   set database build/cts/bolgatanga.odb
 }
 
+# Flops that a functional ECO adds (CLOCK_NEW_SINKS, one instance name a line) must hang on the
+# ungated clk branch: no clock gate may drive any net between the port and their clock pin.
+proc check_new_sinks {database file_name} {
+  set handle [open $file_name]
+  set names [split [string trim [read $handle]] \n]
+  close $handle
+  read_db $database
+  set block [ord::get_db_block]
+  set faults 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      puts "clock new sinks: FAIL, $name is not in the database"
+      incr faults
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set leaf [expr {$net eq "NULL" ? "none" : [$net getName]}]
+    set path {}
+    while {$net ne "NULL"} {
+      if {[llength [$net getBTerms]]} {
+        lappend path [[lindex [$net getBTerms] 0] getName]
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        lappend path undriven
+        break
+      }
+      set cell [$driver getInst]
+      lappend path [$cell getName]
+      if {[string match ICG* [[$cell getMaster] getName]]} {
+        lappend path gate
+        break
+      }
+      set net "NULL"
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    if {[lindex $path end] ne "clk"} {
+      puts "clock new sinks: FAIL, $name on $leaf does not reach port clk without a clock gate ([join $path { <- }])"
+      incr faults
+    } else {
+      puts "clock new sinks: $name on $leaf, [expr {[llength $path] - 1}] buffers to clk, no clock gate"
+    }
+  }
+  return $faults
+}
+
+if {![info exists ::env(CLOCK_CORNER)] && [info exists ::env(CLOCK_NEW_SINKS)] && $::env(CLOCK_NEW_SINKS) ne ""} {
+  if {![file exists $::env(CLOCK_NEW_SINKS)]} {
+    puts "check-clock: FAIL, $::env(CLOCK_NEW_SINKS) does not exist"
+    exit 1
+  }
+  set new_sink_faults [check_new_sinks $database $::env(CLOCK_NEW_SINKS)]
+} else {
+  set new_sink_faults 0
+}
+
 # Each corner runs in a session of its own, because OpenSTA mixes the corners'
 # latencies when several are loaded in one.
 if {![info exists ::env(CLOCK_CORNER)]} {
   set failed {}
+  if {$new_sink_faults} {
+    lappend failed "new sinks"
+  }
   foreach corner $corners {
     set status [catch {exec env CLOCK_CORNER=$corner CLOCK_DB=$database [info nameofexecutable] \
       -no_init -no_splash -exit [info script] 2>@1} output]

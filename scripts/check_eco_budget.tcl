@@ -8,7 +8,17 @@
 # (Vt swaps included) or moved. The flops, the clock tree (its cells, their places and its sinks),
 # the ports and their pin shapes, and the die and core must be the same in both databases.
 
-set budget_share 0.04
+#
+# For the functional revision, ECO_SHARE=0.01 gives its 1% budget, ECO_NEW_FLOPS names a file with
+# the flops that the patch adds (they and their clock pins may be new), ECO_NO_MOVES=1 fails on any
+# moved start cell, and ECO_ESTIMATE names the file with the count estimated before the change.
+set budget_share [expr {[info exists ::env(ECO_SHARE)] ? $::env(ECO_SHARE) : 0.04}]
+set new_flops {}
+if {[info exists ::env(ECO_NEW_FLOPS)]} {
+  set handle [open $::env(ECO_NEW_FLOPS)]
+  set new_flops [split [string trim [read $handle]] \n]
+  close $handle
+}
 
 proc counted {master} {
   set type [$master getType]
@@ -138,7 +148,23 @@ if {$touched > $limit} {
 
 # frozen items
 set base_flops [dict get $base flops]
-set eco_flops [dict get $eco flops]
+set eco_flops {}
+foreach flop [dict get $eco flops] {
+  if {$flop ni $new_flops} {
+    lappend eco_flops $flop
+  }
+}
+foreach flop $new_flops {
+  if {$flop ni [dict get $eco flops]} {
+    lappend faults "new flop $flop is not in the revision"
+  }
+  set eco_sinks [dict get $eco sinks]
+  dict unset eco_sinks $flop/CLK
+  dict set eco sinks $eco_sinks
+}
+if {[info exists ::env(ECO_NO_MOVES)] && $::env(ECO_NO_MOVES) && $moved > 0} {
+  lappend faults "$moved start cells moved"
+}
 if {$base_flops ne $eco_flops} {
   set lost 0
   foreach flop $base_flops {
@@ -177,6 +203,18 @@ set summary [format "%d of %d cells touched (%d added, %d removed, %d resized of
   budget %d; %d flops, %d clock tree cells, %d clock sinks, %d ports" $touched $denominator $added $removed \
   $resized $vt_swapped $moved $limit [llength $base_flops] [dict size [dict get $base tree]] \
   [dict size [dict get $base sinks]] [dict size [dict get $base ports]]]
+if {[info exists ::env(ECO_ESTIMATE)]} {
+  set handle [open $::env(ECO_ESTIMATE)]
+  if {![regexp {estimate\s+(\d+)} [read $handle] -> estimate]} {
+    lappend faults "$::env(ECO_ESTIMATE) holds no estimate"
+    set estimate unknown
+  }
+  close $handle
+  append summary "; $estimate estimated before the change"
+  if {[llength $new_flops]} {
+    append summary ", [llength $new_flops] flops added"
+  }
+}
 if {[llength $faults]} {
   foreach fault $faults {
     puts "  $fault"

@@ -28,18 +28,8 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_2048x39"
 
-# The small hand-off views are kept in views/980 (make commit-views) and must equal the rebuilt ones.
-[[rebuilt]]
-committed = "views/980/bolgatanga.lef"
-built = "build/views/980/bolgatanga.lef"
-
-[[rebuilt]]
-committed = "views/980/bolgatanga_*.lib"
-built = "build/views/980/bolgatanga_*.lib"
-
-[[rebuilt]]
-committed = "views/980/bolgatanga_*.sdc"
-built = "build/views/980/bolgatanga_*.sdc"
+# The base is not a deliverable in release 1.3: views/980 holds the functional revision's views, and
+# the base's own are compared with release 1.2's hand-off by make check-base-identity.
 
 # Faults of the project's own checks, each planted in a copy of the build. The build folder is
 # far over 3 GB, so every built file over 1 MB that a fault reads is listed under needs.

@@ -1,13 +1,13 @@
-# The 940 ps ECO revision: the base's limits, mode func at 940 ps, and the base's final database
-# and netlist frozen (make signoff-eco).
+# The 940 ps ECO revision: the base's limits, mode func at 940 ps, and the 980 ps functional
+# revision's final database and netlist frozen (make signoff-eco).
 include = ["signoff/bolgatanga.limits.toml", "signoff/bolgatanga.power.toml"]
 name = "bolgatanga_eco"
-design = "design.json"
+design = "eco/fix/design.json"
 
-# files.synth is the netlist at freeze, the base's final netlist, so that equiv proves each round
-# against it and rtl against the RTL.
+# files.synth is the netlist at freeze, the functional revision's final netlist, so that equiv
+# proves each round against it and rtl against the patched RTL.
 [files]
-synth = "build/final/bolgatanga.v"
+synth = "build/fix/final/bolgatanga.v"
 odb = "build/eco940/final/bolgatanga.odb"
 gds = "build/eco940/final/bolgatanga.gds"
 
@@ -34,21 +34,21 @@ name = "fakeram_256x64"
 name = "fakeram7_2048x39"
 
 [frozen]
-start = "build/final/bolgatanga.odb"
+start = "build/fix/final/bolgatanga.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "timing ECO of the signed-off base: cells may be resized, swapped, buffered or moved"
+reason = "timing ECO of the signed-off 980 ps functional revision: cells may be resized, swapped, buffered or moved"
 
 # the revision's period
 [[goal]]
 figure = "period_ns"
 max = 0.94
 
-# At most 4% of the base's 70,724 placed standard cells (fillers, taps and end caps aside; counted
-# by make check-eco-budget on the base of run r10) may be added, removed, resized or moved.
+# At most 4% of the functional revision's 70,768 placed standard cells (fillers, taps and end caps
+# aside; counted by make check-eco-budget in run r12) may be added, removed, resized or moved.
 [[goal]]
 figure = "eco_touched"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 2828
+max = 2830
 
 [power]
 # the workload's run at the revision's period
@@ -73,13 +73,13 @@ name = "moved_macro"
 build = "env FAULT_IN=build/eco940/final/bolgatanga.odb FAULT_OUT=build/eco940/final/bolgatanga.odb openroad -no_init -no_splash -exit tests/faults/move_macro.tcl"
 command = "make check-frozen-macros"
 says = "check-frozen-macros: FAIL, 1 differences from the base"
-needs = ["build/final/bolgatanga.odb", "build/eco940/final/bolgatanga.odb"]
+needs = ["build/fix/final/bolgatanga.odb", "build/eco940/final/bolgatanga.odb"]
 
-# 3,100 more cells swapped to RVT in the revision's final database, over the budget of 2,828 whatever
+# 3,100 more cells swapped to RVT in the revision's final database, over the budget of 2,830 whatever
 # the rounds have touched
 [[fault]]
 name = "touched_cells"
 build = "env FAULT_IN=build/eco940/final/bolgatanga.odb FAULT_OUT=build/eco940/final/bolgatanga.odb openroad -no_init -no_splash -exit tests/faults/touch_cells.tcl"
 command = "make check-eco-budget"
-says = "cells touched, over the budget of 2828"
-needs = ["build/final/bolgatanga.odb", "build/eco940/final/bolgatanga.odb"]
+says = "cells touched, over the budget of 2830"
+needs = ["build/fix/final/bolgatanga.odb", "build/eco940/final/bolgatanga.odb"]
