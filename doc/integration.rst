@@ -11,36 +11,41 @@ document, and the formats and registers in the specification.
 Revisions
 ---------
 
-Two revisions are delivered. The 980 ps base serves the current stepping at
-1.02 GHz, and the 940 ps ECO revision serves the next stepping at
-1.064 GHz, which eight 3840x2240 cameras need. The base is implemented and
-signed off at 980 ps. The ECO revision is made from it in timing ECO rounds
-on the routed database, with at most 4% of the base's placed standard cells
-touched and logic, flops, macros, pins, outline and clock tree frozen. One
-round of 24 threshold swaps brought it to 940 ps. A swap changes only a
-cell's implant layers, so both revisions have the same placement, wires,
-pins and clock tree, and their GDS differ only in the flavor of those 24
-cells.
+Two revisions are delivered. The 980 ps functional revision serves the
+current stepping at 1.02 GHz, and the 940 ps revision serves the next
+stepping at 1.064 GHz, which eight 3840x2240 cameras need. Both carry the
+release 1.3 thumbnail size check (``STATUS`` bit 6, see the specification's
+ordering rules). The functional revision is the release 1.2 base layout with
+the check built in by a functional ECO: 111 cells added and 67 removed, no
+start cell moved, and ports, pins, outline and clock tree unchanged but for
+two new flops on ungated clock leaves. The 940 ps revision is made from it
+in timing ECO rounds on the routed database, with at most 4% of its placed
+standard cells touched and logic, flops, macros, pins, outline and clock
+tree frozen. One round of 51 threshold swaps brought it to 940 ps. A swap
+changes only a cell's implant layers, so both deliverables have the same
+placement, wires, pins and clock tree, and their GDS differ only in the
+flavor of those 51 cells.
 
-==================================== ===================== =====================
-figure                               980 ps base           940 ps ECO revision
-==================================== ===================== =====================
-``clk`` in mode ``func``             980 ps (1.02 GHz)     940 ps (1.064 GHz)
-input budget (45%)                   441 ps                423 ps
-output budget on ``m_axis`` (40%)    392 ps                376 ps
-sign-off configuration               ``bolgatanga``        ``bolgatanga_eco``
-setup WNS at SS                      +30.7 ps              +2.0 ps
-hold WNS at SS / FF                  +24.8 / +8.1 ps       +24.8 / +8.1 ps
-power in the workload run            118.0 mW              120.9 mW
-static drop VDD / VSS                2.52% / 1.67%         2.62% / 1.73%
-cells touched by the ECO                                   24 of 2,828 allowed
-==================================== ===================== =====================
+==================================== ========================= =====================
+figure                               980 ps functional         940 ps revision
+==================================== ========================= =====================
+``clk`` in mode ``func``             980 ps (1.02 GHz)         940 ps (1.064 GHz)
+input budget (45%)                   441 ps                    423 ps
+output budget on ``m_axis`` (40%)    392 ps                    376 ps
+sign-off configuration               ``bolgatanga_fix``        ``bolgatanga_eco``
+setup WNS at SS                      +18.2 ps                  +2.1 ps
+hold WNS at SS / FF                  +22.7 / +7.2 ps           +22.7 / +7.2 ps
+power in the workload run            118.0 mW                  120.9 mW
+static drop VDD / VSS                2.52% / 1.67%             2.62% / 1.73%
+cells touched                        178 of 707 allowed        51 of 2,830 allowed
+==================================== ========================= =====================
 
-The figures are sign-off's, from run r10 for the base and from round 1 for
-the ECO revision. Between the two, the constraints and timing views differ
-(the SDC of mode ``func`` and the three Liberty models), and so do the
-database, GDS and netlist in the 24 swapped cells. Mode ``shift`` is the
-same in both.
+The figures are sign-off's, from run r12, with ``--record``; the clean
+release run with ``--release`` is still to be made. Between the two, the
+constraints and timing views differ (the SDC of mode ``func`` and the three
+Liberty models), and so do the database, GDS and netlist in the 51 swapped
+cells. Mode ``shift`` is the same in both. The release 1.2 base, which has
+no size check, is the start of the chain and is not delivered.
 
 Clock and reset
 ---------------
@@ -54,22 +59,22 @@ Port budgets count from the mean clock arrival at the block's registers, so
 the neighbouring stages must see the clock with that insertion delay. The
 table gives the arrivals on the extracted final layout with a
 ``BUFx4_ASAP7_75t_L`` driving ``clk``, as the SDC assumes (``make
-check-clock``, run r10). Both revisions have the same tree.
+check-clock``, run r12). Both revisions have the same tree.
 
 ====== ============ ========= ======= =========================
 corner mean arrival insertion skew    port registers, from mean
 ====== ============ ========= ======= =========================
-SS     261.5 ps     294.5 ps  63.2 ps within 16.9 ps
-TT     209.1 ps     239.9 ps  54.1 ps within 16.6 ps
-FF     182.9 ps     213.2 ps  52.3 ps within 17.9 ps
+SS     261.9 ps     294.8 ps  63.2 ps within 16.9 ps
+TT     209.4 ps     240.2 ps  54.1 ps within 16.6 ps
+FF     183.2 ps     213.4 ps  52.3 ps within 17.9 ps
 ====== ============ ========= ======= =========================
 
 The limits are 350 ps of insertion, 80 ps of skew, and port registers within
 5% of the period of the mean (49 ps at 980 ps, 47 ps at 940 ps). The
 Liberty models leave the clock's driving cell out, because the SoC times
 its own driver, so their arcs start at the ``clk`` pin with no slew. At a
-sample register this takes 20 ps off the arrival at SS (254.2 against
-274.6 ps) and 8 ps at FF.
+sample register this takes 20 ps off the arrival at SS (253.4 against
+273.9 ps, run r12) and 8 ps at FF.
 
 ``rst_n`` must be driven synchronously to ``clk`` and held low for at least
 4 cycles with the clock running. After it rises, ``s_axis_tready`` comes up
@@ -207,7 +212,7 @@ with ``a = 0``, that is unchanged.
 Hand-off
 --------
 
-``make handoff`` writes one folder for each revision,
+``make handoff`` writes one folder for each deliverable,
 ``build/handoff/bolgatanga_980`` and ``build/handoff/bolgatanga_940``. Each
 has a ``MANIFEST.txt`` that lists every file with its size and SHA-256, and
 a ``SHA256SUMS`` for ``sha256sum -c``.
@@ -241,12 +246,13 @@ Rebuilding
 
 Each of these works from a clean checkout:
 
-* ``make signoff`` builds both revisions from synthesis to GDS, then runs
-  sign-off on each, the project checks and the 940 ps outlook. On eight
-  threads the stages to the GDS take about 2 h 10 min, the ECO rounds
-  10 minutes, the views 20 minutes and the sign-off steps 78 minutes.
-* ``make signoff-eco`` runs the ECO revision's part, building the base
-  first if needed.
+* ``make signoff`` builds the base from synthesis to GDS, shows by checksum
+  that it is release 1.2's, builds the functional revision by the
+  functional ECO, and signs off both deliverables with their project
+  checks. In run r12 the functional ECO took 50 minutes from the patched
+  synthesis to its GDS, the two sign-off runs 49 and 27 minutes.
+* ``make signoff-eco`` runs the 940 ps revision's part, building what it
+  starts from first if needed.
 * ``make handoff`` writes the two hand-off folders.
 * ``make commit-views`` copies the rebuilt LEF, Liberty and SDC into
   ``views/`` after a change that moves them.

@@ -704,7 +704,9 @@ Outline and macros
   this outline is frozen with it. The netlist of run r06, which keeps the
   RTL's register names, has 65,325 cells, as has the same RTL mapped at
   980 ps (run r09), with the same cell area. An RTL change after freeze needs
-  a reason from a report, a review or a failing test.
+  a reason from a report, a review or a failing test. The size check of release 1.3 is
+  such a change, made after layout freeze as a functional ECO (the patch in
+  ``eco/fix/``), so ``rtl/`` stays the base's frozen RTL.
 
   .. code-block:: none
 

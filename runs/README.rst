@@ -205,6 +205,18 @@ revision are in `eco.rst <eco.rst>`_.
      - 56.2% used
      - 65,325; 70,724 placed
      - `r11_clean_rebuild.rst <r11_clean_rebuild.rst>`_
+   * - r12
+     - 34ec381
+     - release 1.3 working run: functional ECO on run r10's base, both
+       deliverables signed off with ``--record``
+     - +18.2 at 980 ps, +2.1 at 940 ps (SS, signoff)
+     - 0
+     - +7.2 FF, +15.7 TT, +22.7 SS at 980 ps (signoff), TNS 0
+     - 0
+     - 0 router; 0 judged deck markers
+     - 56.2% used
+     - 65,235 patched synthesis; 70,768 placed
+     - `r12_functional_eco.rst <r12_functional_eco.rst>`_
 
 Cell counts at each ``CURVE_ITERATIONS`` value, from synthesis of the RTL of
 commit 3a2ddb6 with only the package constant changed:

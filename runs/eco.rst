@@ -1,8 +1,10 @@
 940 ps ECO revision: rounds
 ===========================
 
-The revision starts from the signed-off base: its final database and its
-final netlist, which is the netlist at freeze. Each round is a script in
+In release 1.3 the revision starts from the 980 ps functional revision,
+which carries the thumbnail size check: its final database and its final
+netlist, which is the netlist at freeze. Releases 1.1 and 1.2 started from
+the signed-off base. Each round is a script in
 ``eco/`` that works on the previous round's database and saves its own under
 ``build/eco940/``. ``make signoff-eco`` runs them, then ``signoff run
 signoff/bolgatanga_eco.toml`` and the project checks on the last round's
@@ -10,6 +12,64 @@ database. Timing in the round rows is the round's own, one corner a session
 on extracted RC with sign-off's via resistances and the SDC read between two
 reads of the SPEF, which matched sign-off within 0.01 ps in run r07
 (``r07_correlation.txt``). The sign-off rows are ``signoff``'s.
+
+Release 1.3 (run r12)
+---------------------
+
+The functional revision of run r12 holds 70,768 placed standard cells, so at
+most 2,830 cells may be touched in all rounds together. The rounds ran in
+run r12's build folder (``make eco-revision``, 14 min for round 1 with its
+two attempts).
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup WNS / TNS at SS, func (ps)
+     - hold WNS SS / TT / FF, scan_en held (ps)
+     - hold WNS SS / TT / FF, scan_en released (ps)
+     - resized
+     - Vt-swapped
+     - added, removed, moved
+     - budget used
+     - router markers
+     - sign-off
+   * - 0
+     - -21.8 / -317.4, 32 endpoints
+     - +22.7 / +15.7 / +7.2
+     - +10.9 / +12.0 / +6.8
+     - 0
+     - 0
+     - 0, 0, 0
+     - 0 of 2,830
+     - 0
+     - not a revision
+   * - 1
+     - +2.1 / 0
+     - +22.7 / +15.7 / +7.2
+     - +10.9 / +12.0 / +6.8
+     - 0
+     - 51
+     - 0, 0, 0
+     - 51 of 2,830 (1.8%)
+     - 0 (nothing routed)
+     - SIGNOFF PASS with ``--record``
+
+Round 0 failed at 32 endpoints at SS, 29 from ``u_parser`` to
+``u_upsampler`` and 3 inside the upsampler, where release 1.2's base failed
+at 5: the patch loads the buffered ``in_first`` net, which starts those
+paths. Round 1's first attempt (guard 10 ps, flops allowed) swapped 52
+cells, 6 of them flops, and reached +2.0 ps, but hold at TT fell to +14.32 ps
+held and +10.55 ps released, because the swapped flops moved the mean clock
+arrival that the port delays count from by 1.41 ps (every input port path
+lost the same). The second attempt (guard 10 ps, logic cells only) swapped
+51 cells, 49 LVT to SLVT and 2 RVT to LVT, and stands:
+
+.. code-block:: none
+
+    [INFO FLW-0145] before: WNS -21.83 ps, TNS -317.37 ps, 38 endpoints below 2.0 ps
+    [INFO FLW-0147] after: WNS 2.13 ps, TNS 0.00 ps, 0 endpoints below 2.0 ps, 51 cells swapped, 15 skipped for hold
+    check-eco-budget: PASS, 51 of 70768 cells touched (0 added, 0 removed, 51 resized of which 51 Vt swaps, 0 moved), budget 2830
 
 Release 1.2 (run r10)
 ---------------------

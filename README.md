@@ -4,8 +4,10 @@ Bolgatanga-LLE is the neural low-light enhancement engine of a camera ISP. A
 seven-layer INT8 network estimates a curve parameter per color from a 60x34
 thumbnail of each frame, and the full frame then goes through a bilinear
 upsampler and a curve pipeline at two pixels per cycle with a fixed latency.
-It is one flat block on ASAP7 with 15 fakeram SRAMs, signed off at 980 ps
-and, after a timing ECO on the routed database, at 940 ps.
+It is one flat block on ASAP7 with 15 fakeram SRAMs. Release 1.3 delivers a
+980 ps revision that carries a thumbnail size check, made by a functional
+ECO on the signed-off layout of release 1.2, and a 940 ps revision made from
+it by timing ECO on the routed database.
 
 <img src="runs/images/routed_small.png" alt="routed layout" width="240">
 
@@ -16,148 +18,161 @@ recorded in `runs/`, the ECO rounds in `runs/eco.rst`.
 
 ## Status
 
-Release 1.2 delivers two revisions, both signed off by `signoff` with
-`--release`. It takes back most of release 1.1's hold buffers: hold repair
-now uses the kit's hold cells, global route repairs hold with one margin per
-class of endpoint, and the scan chains are ordered by leaf clock net after
-the tree. The base holds 2,194 hold buffers and hold cells where release 1.1
-held 6,766, and 70,724 placed standard cells where it held 75,310. The
-940 ps revision is made again from the new base by one timing ECO round of
-24 threshold swaps, which touch 24 of the 2,828 cells (4%) that the ECO may
-change and move no cell or wire. Logic, flops, macros, pins, outline and
-clock tree are unchanged, as `frozen` confirms.
+Release 1.3 adds a check of the thumbnail size, made as a late functional
+ECO on the signed-off layout of release 1.2. A thumbnail whose size is 0 or
+above 60 x 34 no longer hangs the estimator: it gets no estimate, changes no
+bank state and sets `STATUS` bit 6. The base (release 1.2's RTL, flow and
+layout) is unchanged and is rebuilt by the same make; the RTL, model and
+bench changes are patches in `eco/fix/` that make applies to a copy. The
+patch was found by simulating the patched synthesis against the base's final
+database, built into that database with every start cell in place, and
+routed incrementally. Two revisions are delivered:
 
-The release is commit d7b6d7d. Figures come from run r11
-(`runs/r11_clean_rebuild.rst`): one clean checkout of d7b6d7d with an empty
-build folder ran `make signoff SIGNOFF_FLAGS=--release
-SIGNOFF_ECO_FLAGS=--release` and `make handoff`, and repeated every figure
-of run r10 (`runs/r10_hold_recovery.rst`, `runs/eco.rst`), the working run
-in which the release was built.
+- the 980 ps functional revision (`signoff/bolgatanga_fix.toml`), the base
+  with the patch: 111 cells added and 67 removed, 178 of the 707 cells (1%)
+  that the change may touch, and no start cell moved;
+- the 940 ps revision (`signoff/bolgatanga_eco.toml`), made from the
+  functional revision by one timing ECO round of 51 threshold swaps.
 
-| target | specification | 980 ps base | 940 ps ECO revision | where |
+Figures come from run r12 (`runs/r12_functional_eco.rst`), the working run
+of release 1.3 at commit 34ec381, in which both deliverables were
+signed off with `--record`. The release is not yet gated by a clean
+`make signoff` with `--release` from a checkout of its commit (design
+review F3); that run comes next, so neither deliverable is signed off with
+`--release` yet. The base's identity with release 1.2 was shown by
+checksum (`make check-base-identity`: database, DEF, GDS, netlist, LEF,
+Liberty and SDC equal to the run r11 manifest, SPEF equal below its header).
+
+| target | specification | 980 ps functional revision | 940 ps revision | where |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS with `--release`, 31 checks passed | PASS with `--release`, 32 checks passed | `signoff --release` |
-| throughput | 2 pixels per cycle across frame boundaries | 2.0000 over 41,472 back-to-back beats | same RTL and netlist | testbench `workload` |
+| sign-off verdict | SIGNOFF PASS with `--release` | with `--record`: 30 passed, `rebuilt` failed in that run and passes alone (see below); `--release` not yet run | SIGNOFF PASS with `--record`, 31 passed (antenna, levels, record not applicable); `--release` not yet run | `signoff` |
+| cells touched by the change | at most 707 (1% of 70,724), no start cell moved | 178: 111 added, 67 removed, 0 resized, 0 moved; estimate before the change 178 | | `frozen`, `make check-fix-touched` |
+| nets routed again | report | 238 nets ripped and routed; 376 nets with changed wires (`frozen`) | | `frozen` |
+| throughput | 2 pixels per cycle across frame boundaries | 2.0000 | same RTL | testbench `workload` |
 | estimator time, 60x34 | at most 829,440 cycles | 716,053 | same | testbench `estimator` |
-| pixel latency | at most 18 cycles, the same for every beat | 11 on every beat | same | testbench, all runs |
-| size | about 65,000 cells (corrected from the plan's 52,000) | 65,325 synthesized, 7,448 flops; 70,724 placed standard cells | 24 cells swapped in place | signoff |
-| outline | 1.2:1, 54% at the floorplan; die at most 42,215 um2 | 187.92 x 224.64 um (42,214 um2), 54.56% | unchanged | signoff, `make check-utilization` |
-| setup WNS, SS / TT / FF | no violation | +30.7 / +247.7 / +310.8 ps, TNS 0 | +2.0 / +217.5 / +288.8 ps, TNS 0 | signoff |
-| hold WNS, both modes, SS / TT / FF | no violation; FF at least +5.7 ps (release 1.2) | +24.8 / +14.2 / +8.1 ps, TNS 0 | +24.8 / +14.2 / +8.1 ps, TNS 0 | signoff |
-| clock insertion, SS / TT / FF | at most 350 ps | 294.5 / 239.9 / 213.2 ps | same tree | `make check-clock` |
-| clock skew, SS / TT / FF | at most 80 ps (60 planned) | 63.2 / 54.1 / 52.3 ps | same tree | `make check-clock` |
-| port registers from the mean arrival | within 5% of the period (40 ps planned) | 16.9 / 16.6 / 17.9 ps | same tree | `make check-clock` |
+| pixel latency | at most 18 cycles | 11 on every beat | same | testbench |
+| size cases | sizes 0, 61 to 63 and 35 to 63, one-beat cases, writes waiting | pass on the patched RTL and the final netlist | pass on the final netlist | testbench `size`, `gatesim` |
+| size case on release 1.2's RTL | fails | watchdog time-out at cycle 251,836 | | run r12 |
+| setup WNS, SS / TT / FF | no violation | +18.2 / +232.7 / +309.5 ps, TNS 0 | +2.1 / +220.0 / +287.5 ps, TNS 0 | signoff |
+| hold WNS, both modes, SS / TT / FF | no violation; FF at least +5.7 ps | +22.7 / +15.7 / +7.2 ps | +22.7 / +15.7 / +7.2 ps | signoff |
+| clock insertion, SS / TT / FF | at most 350 ps | 294.8 / 240.2 / 213.4 ps | same tree | `make check-clock` |
+| clock skew, SS / TT / FF | at most 80 ps | 63.2 / 54.1 / 52.3 ps | same tree | `make check-clock` |
+| new clock sinks | on the ungated `clk` branch | both new flops, 9 buffers from `clk`, no gate | same tree | `make check-clock` |
+| port registers from the mean arrival | within 5% of the period | 16.9 / 16.6 / 17.9 ps | same tree | `make check-clock` |
 | IR drop per rail | at most 3% | VDD 2.52%, VSS 1.67% | VDD 2.62%, VSS 1.73% | signoff |
-| power, workload run | lower than release 1.1 | 118.0 mW (90.1 mW in the memories; release 1.1: 118.3 mW) | 120.9 mW (91.9 mW in the memories; release 1.1: 121.2 mW) | signoff |
-| standard-cell area | lower than release 1.1 | 9,348.1 um2 (release 1.1: 9,620.4 um2) | 9,348.1 um2 (swaps keep the area) | signoff `cell_area_um2` |
-| hold buffers and hold cells | at most 3,400 (release 1.2) | 2,194 (1,646 at memory inputs) | same cells | `make hold-buffers` |
-| SLVT share | at most 35% (30% planned) | 14.0% of 70,724 cells (9,873) | 14.0% of 70,724 cells (9,897) | `make check-vt` |
-| ECO budget | at most 4% of 70,724 cells touched | | 24 cells (0.8% of the budget) | signoff `frozen`, `make check-eco-budget` |
-| DRC (kit deck) | no class beyond a stock block's | 0 judged markers | 0 judged markers | signoff |
-| routing | no marker, open or short | 0 markers, opens or shorts | same wires | signoff |
-| `rtl` and `equiv` | proved equal | pass | pass, against the frozen netlist | signoff |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | same | signoff |
-| coverage | 90% of lines and branches | 100% lines, 99.3% branches | same | signoff |
+| power, workload run | report | 118.0 mW (90.1 mW in the memories) | 120.9 mW (91.9 mW in the memories) | signoff |
+| standard-cell area | report | 9,351.5 um2 | 9,351.5 um2 (swaps keep the area) | signoff |
+| SLVT share | at most 35% (30% planned) | 14.0% of 70,768 cells | 14.0% of 70,768 cells (9,934) | `make check-vt` |
+| ECO budget | at most 4% of the functional revision's 70,768 cells (2,830) | | 51 cells (1.8% of the budget) | `frozen`, `make check-eco-budget` |
+| DRC, routing, LVS | no class beyond a stock block's; no marker | 0 judged markers, 0 router markers, LVS pass | 0 judged markers; no wire changed | signoff |
+| `rtl` and `equiv` | proved equal | pass, against the patched RTL and its synthesis | pass, against the functional revision's final netlist and the patched RTL | signoff |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | same RTL | signoff |
+| coverage | 90% of lines and branches | 100% lines, 99.3% branches | same RTL | signoff |
+| base rebuilt | identical to release 1.2 | 13 of 13 files equal | | `make check-base-identity` |
 
-## Release 1.2 against release 1.1
+The functional revision's `--record` run began while `views/980` still held
+release 1.2's views, because two copies of the views step ran at once in
+that session, so `rebuilt` compared the new views with the old ones and
+failed (the `clk` pin capacitance and the SDC differ). Once `views/980`
+held the new views, `signoff run signoff/bolgatanga_fix.toml --only rebuilt`
+passed (6 of 6).
 
-Release 1.1's figures are run r09's; release 1.2's are run r10's, which
-the clean rebuild (run r11) repeated.
+## Release 1.3 against release 1.2
 
-| figure | release 1.1 (r09) | release 1.2 (r10) |
+Release 1.2's figures are run r10's (the base and its 940 ps revision);
+release 1.3's are run r12's.
+
+| figure | release 1.2 (r10) | release 1.3 (r12) |
 |---|---|---|
-| hold buffers and hold cells, base | 6,766 (all `BUFx2`, one `HB1xp67`) | 2,194 (2,191 `HB4xp67`, 2 `HB1xp67`, 1 `BUFx2`) |
-| at memory inputs (1,088 pins) | 4,014 | 1,646 (needed at FF 1,570, TT 1,295, SS 494) |
-| at scan SI pins | 2,048 | 356 |
-| at other register inputs | 306 | 161 |
-| reaching more than one class | 398 | 31 |
-| scan hops between two leaves | 3,415 of 7,440 | 511 |
-| placed standard cells, base | 75,310 | 70,724 |
-| standard-cell area, base / revision | 9,620.4 / 9,620.4 um2 | 9,348.1 / 9,348.1 um2 (-2.8%) |
-| workload power at 980 / 940 ps | 118.3 / 121.2 mW | 117.99 / 120.92 mW |
-| hold WNS at FF, base / revision | +5.7 / +5.7 ps | +8.1 / +8.1 ps |
-| setup WNS at SS, base / revision | +23.5 / +2.4 ps | +30.7 / +2.0 ps |
-| clock skew, SS / TT / FF | 63.4 / 57.1 / 54.9 ps | 63.2 / 54.1 / 52.3 ps |
-| clock insertion, SS / TT / FF | 297.6 / 243.1 / 216.2 ps | 294.5 / 239.9 / 213.2 ps |
-| round 0 at 940 ps, SS | 52 failing endpoints, WNS -16.5 ps | 5 failing endpoints, WNS -9.3 ps |
-| ECO cells touched | 82 of 3,012 | 24 of 2,828 |
+| revision at 980 ps | base | functional revision (base with the patch) |
+| placed standard cells at 980 ps | 70,724 | 70,768 |
+| flops | 7,448 | 7,450 |
+| standard-cell area, 980 / 940 ps | 9,348.1 / 9,348.1 um2 | 9,351.5 / 9,351.5 um2 |
+| workload power, 980 / 940 ps | 117.99 / 120.92 mW | 118.00 / 120.93 mW |
+| setup WNS at SS, 980 / 940 ps | +30.7 / +2.0 ps | +18.2 / +2.1 ps |
+| setup WNS at TT / FF, 980 ps | +247.7 / +310.8 ps | +232.7 / +309.5 ps |
+| hold WNS SS / TT / FF, 980 ps | +24.8 / +14.2 / +8.1 ps | +22.7 / +15.7 / +7.2 ps |
+| hold WNS SS / TT / FF, 940 ps | +24.8 / +14.2 / +8.1 ps | +22.7 / +15.7 / +7.2 ps |
+| clock skew, SS / TT / FF | 63.2 / 54.1 / 52.3 ps | 63.2 / 54.1 / 52.3 ps |
+| clock insertion, SS / TT / FF | 294.5 / 239.9 / 213.2 ps | 294.8 / 240.2 / 213.4 ps |
+| cells touched by the functional change | | 178 of 707 |
+| round 0 at 940 ps, SS | 5 failing endpoints, WNS -9.3 ps | 32 failing endpoints, WNS -21.8 ps |
+| ECO cells touched at 940 ps | 24 of 2,828 | 51 of 2,830 |
 
-## Changes since release 1.1
+Setup at 980 ps fell from +30.7 to +18.2 ps at SS. The worst path runs
+from `u_parser.in_first` through its buffered net, which the patch's size
+verdict mux now also loads, to the upsampler's window registers; the same
+paths fail at 940 ps in round 0, and the round's swaps mend them.
 
-- Hold repair may use the kit's hold cells (`HB1xp67` to `HB4xp67`), which
-  stay don't-use for synthesis and setup repair (`flow/corners.tcl`). The
-  repair picks `HB4xp67_ASAP7_75t_R`, about 35 ps at FF where `BUFx2` gives
-  about 12 ps, at 1.4 times its area.
-- Once the clock tree is built, each scan chain is ordered again within its
-  own flops so that neighbours share a leaf clock net
-  (`flow/scan_reorder.tcl`): hops between leaves went from 3,415 to 511.
-  Chain membership and lengths are unchanged.
-- Global route repairs hold with a margin per class of endpoint, the worst
-  loss of that class measured between global route and the extracted
-  database in run r09: 17 ps at memory inputs, 14.5 ps at SI pins and
-  8.5 ps elsewhere (release 1.1: 10 ps for all).
-- The post-route threshold swaps and the hold ECO stage take every endpoint
-  within 8 ps of a miss: release 1.1's FF hold at sign-off, 5.7 ps, and
-  about 2 ps of error between the flow and sign-off.
-- The memory clock offset was sized from the skew headroom less the memory
-  clocks' matching error and is zero.
-- The GDS is written without time stamps, so two writes of one DEF give one
-  checksum and a hand-off manifest can be repeated.
-- The hold endpoint sessions of the hold ECO stage copy the paths out before
-  reading any pin's setup slack; with the wider margin the old order
-  crashed the timer.
-- The ECO budget counts the new base: 2,828 of 70,724 cells.
-- `make hold-buffers` counts hold buffers and hold cells of the final
-  database by class, stage, master and corner needed.
+## Changes since release 1.2
+
+- `eco/fix/rtl.patch`, `eco/fix/model.patch`: the size check in the
+  thumbnail capture, the estimator and the frame sequencer, `STATUS` bit 6,
+  and the same in the reference model and the case generator, with the new
+  bench case `size` (`tests/cases/size.*`). The bench itself needs no change.
+- `eco/fix/netlist_patch.py` finds the functional patch by simulation and
+  `eco/fix/functional.tcl` builds, places, repairs and routes it in one
+  session (`make fix-eco`); the final stage's script fills it.
+- The 940 ps rounds start from the functional revision, and round 1 swaps
+  logic cells only after its first attempt, since flop swaps moved the mean
+  clock arrival that the port delays count from (run r12).
+- The views stage writes the SPEF header's date empty (design review E10).
+- `make check-base-identity` compares the rebuilt base with release 1.2's
+  manifest; `make check-clock` also checks new clock sinks for clock gates;
+  `make check-fix-touched` counts the functional change's cells.
+- `make signoff` builds the base, shows its identity beside the functional
+  revision's sign-off, and signs off both deliverables; `make
+  signoff-base` signs off the base alone.
+- CI also regenerates the size case from the patched generator and runs the
+  patched bench on the patched RTL.
+- The content stamps take a temporary file named by process, so that two
+  makes can run side by side.
 
 ## Hand-off
 
-`make handoff` writes `build/handoff/bolgatanga_980` and
-`build/handoff/bolgatanga_940`, each with the routed database and DEF, GDS,
-final netlist, abstract LEF, Liberty and SPEF at SS, TT and FF, the SDC of
-both modes, the limits and sign-off configuration, the ECO scripts, the runs
-table and a manifest of every file with its SHA-256. The LEF, Liberty and SDC
-of both revisions are kept in `views/980` and `views/940`, and `signoff`
-checks them against a rebuild. `doc/integration.rst` describes the contents
-and what the SoC must match.
+`make handoff` writes `build/handoff/bolgatanga_980` from the functional
+revision and `build/handoff/bolgatanga_940` from the 940 ps revision, each
+with the routed database and DEF, GDS, final netlist, abstract LEF, Liberty
+and SPEF at SS, TT and FF, the SDC of both modes, the limits and sign-off
+configuration, the ECO scripts, the runs table and a manifest of every file
+with its SHA-256. The LEF, Liberty and SDC of both deliverables are kept in
+`views/980` and `views/940`, and `signoff` checks them against a rebuild.
+`doc/integration.rst` describes the contents and what the SoC must match.
 
 ## Closed and open
 
 Closed: the specification and reference model, the full-size RTL, the
-self-checking testbench with eleven runs, mutants and coverage (in CI), the
-constraints for modes `func` and `shift`, the flow from synthesis to GDS with
-scan chains, clock tree, routing, post-route hold repair, the hold ECO stage,
-fill and the hand-off views, the power grid (drop and DRC), sign-off of the
-980 ps base and of the 940 ps ECO revision with `--release`, the hand-off
-package, hold repair with hold cells and margins by class, scan chains ordered
-by leaf clock net, and the project's own checks (scan shift through all eight chains
-on the final netlist, four-state reset, clock insertion, skew and port
-registers at every corner, utilization, SLVT share, latency, the frozen
-macros and the ECO budget). Each of these but the reset check has a
-`[[fault]]` entry that makes it fail, so `signoff`'s `faults` check judges
-them.
+self-checking testbench with twelve runs on the patched RTL (eleven on the
+base's), mutants and coverage (in CI for the base, in sign-off for the
+patched RTL), the constraints for modes `func` and `shift`, the flow from
+synthesis to GDS with scan chains, clock tree, routing, post-route hold
+repair, the hold ECO stage, fill and the hand-off views, the power grid,
+the functional ECO and the timing ECO, and the project's own checks (scan
+shift through all eight chains on the final netlist, four-state reset,
+clock insertion, skew, port registers and new sinks at every corner,
+utilization, SLVT share, latency, the frozen macros, the ECO budget, the
+cells touched by the functional change and the base's identity). Each of
+these but the reset check has a `[[fault]]` entry that makes it fail, so
+`signoff`'s `faults` check judges them.
 
 Open:
 
-- The SPEF views in the hand-off carry the date of writing in their
-  header (`*DATE`), so their checksums in a manifest cannot be repeated by
-  a rebuild (design review E10). Run r11's SPEF views equal run r10's but
-  for that line; every other file of the manifests repeated.
-- The SI pins' margin at global route (14.5 ps, the worst loss of an SI pin
-  in run r09) over-fixes: 238 of the 252 SI hold cells added at global route
-  are needed at no corner. A margin of 8 ps took 33 cells in a trial.
-- The ECO revision's setup margin at SS is +2.0 ps, since round 1 stops
-  once every endpoint has 2 ps.
-- Workload power fell by 0.3 mW at each period (117.99 mW at 980 ps,
-  120.92 mW at 940 ps), since about three quarters of it is in the
-  memories and the removed buffers toggled little.
-- Known weaknesses, unchanged: a thumbnail of size 0 hangs the estimate, and
-  the status FIFO's wait cannot be reached at three curve iterations. Two
-  control mutants survive the bench (design review E7, which needs the
-  testbench lock reopened): 96, the line buffer's write flag `we_q` stuck at
-  0 in the logic of `read_q` (`rtl/sram_256x64.sv` line 29), and 104, the
-  reset condition stuck at 0 in the logic of the thumbnail store's `ce_q`
-  (`rtl/sram_2048x39.sv` line 22).
+- The clean release run: one `make signoff` with `--release` for both
+  deliverables from a clean checkout of the release commit, and the
+  hand-off manifests from it (design review F3). Until then neither
+  deliverable is signed off with `--release`.
+- The SI pins' margin at global route over-fixes: 238 of the base's 252 SI
+  hold cells added at global route are needed at no corner (F6). The base is
+  frozen through the functional change.
+- The 940 ps revision's setup margin at SS is +2.1 ps, since round
+  1 stops once every endpoint has 2 ps.
+- Control mutants 97 and 105 of the patched RTL (96 and 104 of release
+  1.2's) survive the bench. The specification argues that no port sequence
+  shows them; the wrapper half of that argument is model-checked for the
+  first and undecided for the second (E7).
+- Known weaknesses: a thumbnail of width 0 still writes its beats into the
+  thumbnail store, which no estimate reads; the status FIFO's wait cannot be
+  reached at three curve iterations.
 - Figures on paths through the fakeram macros are estimates, since their
   timing views are typical only.
 
@@ -206,7 +221,9 @@ unchanged, which `signoff` could not sign off as an ECO. Its records are
 ## RTL freeze
 
 The RTL is frozen as of run r05. After this point an RTL change needs a
-reason from a report, a review or a failing test. Run r06 changed synthesis,
+reason from a report, a review or a failing test. Release 1.3's size check
+changes the RTL only through the patch in `eco/fix/`, made after layout
+freeze as a functional ECO, so `rtl/` is still the frozen RTL of the base. Run r06 changed synthesis,
 not the RTL: arrays keep their register names and the output's `tuser` bits
 keep their own flops. The netlist of run r06 has 65,325 cells (7,448 flops)
 and 8,694 um2 of standard cells with scan flops, which with 13,218 um2 of
@@ -234,27 +251,37 @@ not committed.
 
 | command | what it does |
 |---|---|
-| `make cases` | regenerates `tests/cases/` from the reference model |
-| `make bench` | builds the testbench in Verilator and runs the eleven cases |
-| `make function` | `signoff` checks of the sources: lock, design, bench, coverage, mutants |
+| `make cases` | regenerates `tests/cases/` from the reference model (the base's eleven cases) |
+| `make bench` | builds the testbench in Verilator and runs the eleven cases on the base's RTL |
+| `make function` | `signoff` checks of the base's sources: lock, design, bench, coverage, mutants |
+| `make fix-sources` | applies the patches in `eco/fix/` to a copy of the RTL, bench, model and generator in `build/fix/src` |
+| `make fix-check-cases` | regenerates every case, `size` included, from the patched generator and compares them with `tests/cases/` |
+| `make fix-bench` | the twelve cases on the patched RTL |
+| `make fix-function` | `signoff` checks of the patched sources (`signoff/bolgatanga_fix.toml`) |
+| `make fix-synth fix-eco fix-final` | the patched synthesis, the functional ECO on the base's final database, and its final database and GDS |
+| `make check-base-identity` | the base's final files and views against release 1.2's manifest |
+| `make fix-checks` | project checks on the functional revision, with the new clock sinks and the touched-cell count |
 | `make synth floorplan place` | the flow, one saved database per stage |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cts route postroute eco final gds` | clock tree, routing, post-route hold repair, hold ECO, fill and final database, GDS |
-| `make views` | hand-off views of both revisions: abstract LEF, Liberty and SPEF at SS, TT and FF, SDC of both modes |
+| `make views` | views of the base (`build/views/base`) and of both deliverables: abstract LEF, Liberty and SPEF at SS, TT and FF, SDC of both modes |
 | `make commit-views` | copies the rebuilt LEF, Liberty and SDC into `views/` |
-| `make handoff` | one hand-off folder per revision under `build/handoff/`, with a manifest of checksums |
-| `make eco-revision` | the ECO rounds of the 940 ps revision on the base's final database (`eco/`) |
+| `make handoff` | one hand-off folder per deliverable under `build/handoff/`, with a manifest of checksums |
+| `make eco-revision` | the ECO rounds of the 940 ps revision on the functional revision's final database (`eco/`) |
 | `make outlook` | the final database timed at 940 ps, at SS and FF |
 | `make project-checks` | scan shift, four-state reset, clock, utilization, SLVT share and latency checks |
 | `make hold-buffers` | hold buffers and hold cells of the final database by endpoint class, stage, master and corner needed |
-| `make signoff` | everything to the GDS, then `signoff`, the project checks and the outlook for the base, then the same for the ECO revision |
-| `make signoff-eco` | the 940 ps ECO revision alone: its rounds on the base's final database, `signoff` on `signoff/bolgatanga_eco.toml`, and the project checks with the frozen-macro and ECO budget checks |
+| `make signoff` | the base to its GDS, its identity with release 1.2 beside the functional revision's `signoff`, the functional revision's project checks, then the 940 ps revision's rounds, `signoff` and project checks |
+| `make signoff-base` | the base alone: `signoff` on `signoff/bolgatanga.toml`, its project checks and the outlook at 940 ps |
+| `make signoff-eco` | the 940 ps ECO revision alone: its rounds, `signoff` on `signoff/bolgatanga_eco.toml`, and the project checks with the frozen-macro and ECO budget checks |
 
-The test command, which CI runs, is `make ci`. It regenerates the cases and
-compares them with the committed ones, runs `make function`, the flow through
-placement, `make early` and `make check-floorplan`, and ends with a line that
-counts the steps passed and failed. `make signoff` runs outside CI. In run
+The test command, which CI runs, is `make ci`. It regenerates the cases from
+the base's and the patched generator and compares them with the committed
+ones, runs `make function`, the patched bench on the patched RTL (`signoff
+run signoff/bolgatanga_fix.toml --only lock,design,bench`), the base's flow
+through placement, `make early` and `make check-floorplan`, and ends with a
+line that counts the steps passed and failed. `make signoff` runs outside CI. In run
 r09 on eight threads the stages to the GDS took 2 h 10 min, the ECO round
 10 minutes, the views of both revisions about 20 minutes, and the sign-off
 steps of both revisions 78 minutes. In run r10 the clock tree took 6 min,
@@ -262,4 +289,8 @@ the ECO round 12 min, the views 16 min, and the sign-off steps of both
 revisions 78 min 21 s; a clean rebuild of release 1.1 took 1 h 59 min in
 all, and the clean rebuild of release 1.2 (run r11) 3 h 58 min 37 s, of
 which route took 68 min, the hold ECO stage 39 min and the two sign-off
-runs 58 min.
+runs 58 min. In run r12 the patched synthesis took 5.7 min, the functional
+ECO stage 40 min (32 min of it in the detailed router), the final stage and
+GDS 4 min, each deliverable's views about 12 min, the functional revision's
+sign-off 49 min, the 940 ps round 1 with two attempts 14 min, and its
+sign-off 27 min.
