@@ -138,6 +138,9 @@ configuration, the ECO scripts, the runs table and a manifest of every file
 with its SHA-256. The LEF, Liberty and SDC of both deliverables are kept in
 `views/980` and `views/940`, and `signoff` checks them against a rebuild.
 `doc/integration.rst` describes the contents and what the SoC must match.
+The manifests of run r12's hand-off are `runs/r12_handoff_980.txt` and
+`runs/r12_handoff_940.txt`; their three SPEF views now share one checksum,
+since the header no longer carries a date.
 
 ## Closed and open
 
