@@ -329,13 +329,17 @@ check-fix-touched:
 	  ECO_NEW_FLOPS=$(FIX_ECO_DIR)/new_sinks.txt ECO_ESTIMATE=$(FIX_ECO_DIR)/estimate.txt \
 	  $(OPENROAD) scripts/check_eco_budget.tcl
 
-signoff: $(FINAL_GDS)
-	@passed=0; failed=0; \
+# Each step prints its start time and the machine's load, for the run record.
+signoff:
+	@echo "signoff: base stages start $$(date -u '+%F %T'), load $$(cut -d' ' -f1-3 /proc/loadavg)"; \
+	$(MAKE) --no-print-directory $(FINAL_GDS) || exit 1; \
+	passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
+	  echo "signoff: $$step start $$(date -u '+%F %T'), load $$(cut -d' ' -f1-3 /proc/loadavg)"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
+	echo "signoff: end $$(date -u '+%F %T'), load $$(cut -d' ' -f1-3 /proc/loadavg)"; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -129,8 +129,11 @@ two copies of the views step had been started in this session (one of them
 the sign-off step's own prerequisite), so ``rebuilt`` compared the new
 views with the old ones (``clk`` capacitance 12.31 against 12.46 fF at FF,
 and the SDC). Once ``views/980`` held the new views, ``signoff run
-signoff/bolgatanga_fix.toml --only rebuilt`` passed, 6 of 6. Every other
-check passed, among them ``rtl`` against the patched RTL, ``gatesim`` with
+signoff/bolgatanga_fix.toml --only rebuilt`` passed, 6 of 6, and a second
+``make signoff-fix-run SIGNOFF_FIX_FLAGS=--record`` of the same database
+(30 min 47 s) gave ``SIGNOFF PASS bolgatanga_fix: 31 passed; not applicable:
+antenna, levels, record`` with the same recorded figures. Every other check
+of the first run passed, among them ``rtl`` against the patched RTL, ``gatesim`` with
 the ``size`` case on the final netlist, ``mutants`` (30 of 30, 18 of 20 in
 control; survivors 97 and 105 are release 1.2's 96 and 104), ``coverage``
 (100% of lines, 99.3% of branches), and both faults: ``other_base`` makes

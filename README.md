@@ -45,7 +45,7 @@ Liberty and SDC equal to the run r11 manifest, SPEF equal below its header).
 
 | target | specification | 980 ps functional revision | 940 ps revision | where |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS with `--release` | with `--record`: 30 passed, `rebuilt` failed in that run and passes alone (see below); `--release` not yet run | SIGNOFF PASS with `--record`, 31 passed (antenna, levels, record not applicable); `--release` not yet run | `signoff` |
+| sign-off verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--record`, 31 passed (antenna, levels, record not applicable); `--release` not yet run | SIGNOFF PASS with `--record`, 31 passed (antenna, levels, record not applicable); `--release` not yet run | `signoff` |
 | cells touched by the change | at most 707 (1% of 70,724), no start cell moved | 178: 111 added, 67 removed, 0 resized, 0 moved; estimate before the change 178 | | `frozen`, `make check-fix-touched` |
 | nets routed again | report | 238 nets ripped and routed; 376 nets with changed wires (`frozen`) | | `frozen` |
 | throughput | 2 pixels per cycle across frame boundaries | 2.0000 | same RTL | testbench `workload` |
@@ -70,12 +70,13 @@ Liberty and SDC equal to the run r11 manifest, SPEF equal below its header).
 | coverage | 90% of lines and branches | 100% lines, 99.3% branches | same RTL | signoff |
 | base rebuilt | identical to release 1.2 | 13 of 13 files equal | | `make check-base-identity` |
 
-The functional revision's `--record` run began while `views/980` still held
-release 1.2's views, because two copies of the views step ran at once in
-that session, so `rebuilt` compared the new views with the old ones and
-failed (the `clk` pin capacitance and the SDC differ). Once `views/980`
-held the new views, `signoff run signoff/bolgatanga_fix.toml --only rebuilt`
-passed (6 of 6).
+The functional revision's first `--record` run began while `views/980`
+still held release 1.2's views, because two copies of the views step ran at
+once in that session, so `rebuilt` compared the new views with the old ones
+and failed (the `clk` pin capacitance and the SDC differ); its other 30
+checks passed. A second `--record` run of the same database, with the new
+views in `views/980`, gave SIGNOFF PASS (31 passed, 30 min 47 s) and the same
+recorded figures.
 
 ## Release 1.3 against release 1.2
 
@@ -121,8 +122,9 @@ paths fail at 940 ps in round 0, and the round's swaps mend them.
   manifest; `make check-clock` also checks new clock sinks for clock gates;
   `make check-fix-touched` counts the functional change's cells.
 - `make signoff` builds the base, shows its identity beside the functional
-  revision's sign-off, and signs off both deliverables; `make
-  signoff-base` signs off the base alone.
+  revision's sign-off, and signs off both deliverables, printing each
+  step's start time and the machine's load; `make signoff-base` signs off
+  the base alone.
 - CI also regenerates the size case from the patched generator and runs the
   patched bench on the patched RTL.
 - The content stamps take a temporary file named by process, so that two
