@@ -130,7 +130,7 @@ function:
 	$(SIGNOFF) run signoff/bolgatanga.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := check-cases fix-check-cases function fix-function-ci flow-ci early check-floorplan
+CI_STEPS := check-cases fix-check-cases function fix-function-ci formal-e7 flow-ci early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -558,3 +558,24 @@ $(FIX_FINAL_GDS): $(FIX_FINAL_DB) $(STAMPS)/gds.sha
 .PHONY: fix-eco fix-final
 fix-eco: $(FIX_ECO_DIR)/bolgatanga.odb
 fix-final: $(FIX_FINAL_GDS)
+
+# Wrapper halves of the proofs that no port sequence shows control mutants 96 and 104.
+# Each proof must end PASS, each cover run must reach every cover, and the run that allows
+# one-cycle resets must find a counterexample. The proof script reads the mutant copies from
+# build/formal/mutants.
+FORMAL_DIR := $(BUILD)/formal
+FORMAL_TASKS := mutant96:PASS mutant96_cover:PASS mutant104:PASS mutant104_cover:PASS mutant104_one_cycle_reset:FAIL
+
+.PHONY: formal-e7
+formal-e7:
+	tests/formal/make_mutants.sh build/formal/mutants
+	@mkdir -p $(FORMAL_DIR); failed=0; \
+	for entry in $(FORMAL_TASKS); do \
+	  task=$${entry%:*}; expected=$${entry#*:}; \
+	  timeout 1900 sby -f -d $(FORMAL_DIR)/$$task tests/formal/e7_wrappers.sby $$task > $(FORMAL_DIR)/$$task.log 2>&1; \
+	  result=$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $(FORMAL_DIR)/$$task.log | tail -1); \
+	  grep -h 'summary: \(successful\|engine_0 (\|  failed\|  reached\)' $(FORMAL_DIR)/$$task.log | sed 's/^SBY *[0-9:]* //'; \
+	  if [ "$$result" = "$$expected" ]; then echo "formal-e7: $$task $$result, as expected"; \
+	  else echo "formal-e7: $$task $${result:-gave no result}, expected $$expected"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0

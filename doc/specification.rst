@@ -638,11 +638,18 @@ load ``ce`` during reset. ``running`` and the parser's ``in_valid`` clear in the
 cycle, so ``ce`` is 0 for the rest of a reset of two cycles or more (the minimum is four), and
 the only difference is one read of the macro while ``read_q`` is held at 0. After a one-cycle
 reset the stale word reaches ``thumb_data``, which feeds only the MAC array's thumbnail operand
-and is never summed for the same reason as above. The wrapper half of the first argument was
-model-checked (abc pdr, proved); the wrapper half of the second did not finish within
-15 minutes, and the consumer halves of both were checked only by comparing the design with
-both mutants in simulation, over every bench case restarted after random resets of 1 to 12
-cycles (about 82 million cycles), where no output differed.
+and is never summed for the same reason as above.
+
+The wrapper halves of both arguments are proved by k-induction (``make formal-e7``, run in
+CI). Each wrapper is set against its mutant in a miter with the macro's read word left free,
+and the two read words are tied only where both copies read one address, which is sound
+because their write pins are proved equal. For the 256x64 wrapper the proof shows ``rdata``
+equal three cycles after every read without a reset in between. For the thumbnail store it
+assumes every reset lasts at least two cycles with ``ce`` at 0 from its second cycle, and
+shows ``rdata`` equal in every cycle; a run without the length assumption finds the one-cycle
+difference. The consumer halves of both rest on the argument above and on a comparison of the
+design with both mutants in simulation, over every bench case restarted after random resets
+of 1 to 12 cycles (about 82 million cycles), where no output differed.
 
 Clocks, reset, modes and test
 -----------------------------

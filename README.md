@@ -173,8 +173,9 @@ Open:
   1 stops once every endpoint has 2 ps.
 - Control mutants 97 and 105 of the patched RTL (96 and 104 of release
   1.2's) survive the bench. The specification argues that no port sequence
-  shows them; the wrapper half of that argument is model-checked for the
-  first and undecided for the second (E7).
+  shows them. The wrapper halves of that argument are proved by
+  k-induction (`make formal-e7`); the consumer halves rest on the argument
+  and on simulation (E7).
 - Known weaknesses: a thumbnail of width 0 still writes its beats into the
   thumbnail store, which no estimate reads; the status FIFO's wait cannot be
   reached at three curve iterations.
@@ -249,7 +250,7 @@ hold the outline fixed at RTL freeze as a goal: `die_area_um2` at most
 ## Building
 
 The repository needs these installed tools: Yosys (with `read_slang`),
-OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy,
+OpenROAD, OpenSTA, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3 with NumPy,
 and the project's sign-off command `signoff`. The ASAP7 platform is read in
 place from `$FLOW_HOME/platforms/asap7`. `build/` holds every result and is
 not committed.
@@ -264,6 +265,7 @@ not committed.
 | `make fix-bench` | the twelve cases on the patched RTL |
 | `make fix-function` | `signoff` checks of the patched sources (`signoff/bolgatanga_fix.toml`) |
 | `make fix-synth fix-eco fix-final` | the patched synthesis, the functional ECO on the base's final database, and its final database and GDS |
+| `make formal-e7` | k-induction proofs of the wrapper halves of the argument that control mutants 96 and 104 cannot be seen at the ports, with cover runs and one run that must fail |
 | `make check-base-identity` | the base's final files and views against release 1.2's manifest |
 | `make fix-checks` | project checks on the functional revision, with the new clock sinks and the touched-cell count |
 | `make synth floorplan place` | the flow, one saved database per stage |
@@ -284,7 +286,8 @@ not committed.
 The test command, which CI runs, is `make ci`. It regenerates the cases from
 the base's and the patched generator and compares them with the committed
 ones, runs `make function`, the patched bench on the patched RTL (`signoff
-run signoff/bolgatanga_fix.toml --only lock,design,bench`), the base's flow
+run signoff/bolgatanga_fix.toml --only lock,design,bench`), `make
+formal-e7`, the base's flow
 through placement, `make early` and `make check-floorplan`, and ends with a
 line that counts the steps passed and failed. `make signoff` runs outside CI. In run
 r09 on eight threads the stages to the GDS took 2 h 10 min, the ECO round
