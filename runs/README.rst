@@ -217,6 +217,18 @@ revision are in `eco.rst <eco.rst>`_.
      - 56.2% used
      - 65,235 patched synthesis; 70,768 placed
      - `r12_functional_eco.rst <r12_functional_eco.rst>`_
+   * - r13
+     - 6bfe41a
+     - clean release run of release 1.3, both deliverables, ``make signoff``
+       with ``--release`` and ``make handoff`` (4 h 31 min 2 s)
+     - +18.2 at 980 ps, +2.1 at 940 ps (SS, signoff)
+     - 0
+     - +7.2 FF, +15.7 TT, +22.7 SS at 980 and 940 ps (signoff), TNS 0
+     - 0
+     - 0 router; 0 judged deck markers
+     - 56.2% used
+     - 65,235 patched synthesis; 70,768 placed
+     - `r13_clean_release.rst <r13_clean_release.rst>`_
 
 Cell counts at each ``CURVE_ITERATIONS`` value, from synthesis of the RTL of
 commit 3a2ddb6 with only the package constant changed:

@@ -34,18 +34,20 @@ routed incrementally. Two revisions are delivered:
 - the 940 ps revision (`signoff/bolgatanga_eco.toml`), made from the
   functional revision by one timing ECO round of 51 threshold swaps.
 
-Figures come from run r12 (`runs/r12_functional_eco.rst`), the working run
-of release 1.3 at commit 34ec381, in which both deliverables were
-signed off with `--record`. The release is not yet gated by a clean
-`make signoff` with `--release` from a checkout of its commit (design
-review F3); that run comes next, so neither deliverable is signed off with
-`--release` yet. The base's identity with release 1.2 was shown by
-checksum (`make check-base-identity`: database, DEF, GDS, netlist, LEF,
-Liberty and SDC equal to the run r11 manifest, SPEF equal below its header).
+Release 1.3 is commit 6bfe41a. Figures come from run r13
+(`runs/r13_clean_release.rst`), one clean checkout of that commit with an
+empty build folder, which ran `make signoff SIGNOFF_FIX_FLAGS=--release
+SIGNOFF_ECO_FLAGS=--release` and `make handoff` in 4 h 31 min on eight
+threads. Both deliverables end SIGNOFF PASS with `--release`, and
+`signoff/pending` is empty. The rebuilt base was shown identical to release
+1.2 by checksum (`make check-base-identity`: database, DEF, GDS, netlist,
+LEF, Liberty and SDC equal to the run r11 manifest, SPEF equal below its
+header). Run r12 (`runs/r12_functional_eco.rst`), the working run at commit
+34ec381, gave the same figures and the same hand-off checksums.
 
 | target | specification | 980 ps functional revision | 940 ps revision | where |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--record`, 31 passed (antenna, levels, record not applicable); `--release` not yet run | SIGNOFF PASS with `--record`, 31 passed (antenna, levels, record not applicable); `--release` not yet run | `signoff` |
+| sign-off verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 32 passed (antenna, levels not applicable) | SIGNOFF PASS with `--release`, 32 passed (antenna, levels not applicable) | `signoff` |
 | cells touched by the change | at most 707 (1% of 70,724), no start cell moved | 178: 111 added, 67 removed, 0 resized, 0 moved; estimate before the change 178 | | `frozen`, `make check-fix-touched` |
 | nets routed again | report | 238 nets ripped and routed; 376 nets with changed wires (`frozen`) | | `frozen` |
 | throughput | 2 pixels per cycle across frame boundaries | 2.0000 | same RTL | testbench `workload` |
@@ -69,21 +71,20 @@ Liberty and SDC equal to the run r11 manifest, SPEF equal below its header).
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | same RTL | signoff |
 | coverage | 90% of lines and branches | 100% lines, 99.3% branches | same RTL | signoff |
 | base rebuilt | identical to release 1.2 | 13 of 13 files equal | | `make check-base-identity` |
+| clean release run | at most about 5 h on eight threads | 4 h 31 min 2 s (base 2 h 3 min) | same run | run r13 |
 
-The functional revision's first `--record` run began while `views/980`
-still held release 1.2's views, because two copies of the views step ran at
-once in that session, so `rebuilt` compared the new views with the old ones
-and failed (the `clk` pin capacitance and the SDC differ); its other 30
-checks passed. A second `--record` run of the same database, with the new
-views in `views/980`, gave SIGNOFF PASS (31 passed, 30 min 47 s) and the same
-recorded figures.
+In run r12 the functional revision's first `--record` run began while
+`views/980` still held release 1.2's views, because two copies of the views
+step ran at once in that session, so `rebuilt` compared the new views with
+the old ones and failed; its other 30 checks passed. A second `--record`
+run of the same database gave SIGNOFF PASS with the same figures.
 
 ## Release 1.3 against release 1.2
 
 Release 1.2's figures are run r10's (the base and its 940 ps revision);
-release 1.3's are run r12's.
+release 1.3's are run r13's, which repeated run r12's.
 
-| figure | release 1.2 (r10) | release 1.3 (r12) |
+| figure | release 1.2 (r10) | release 1.3 (r13) |
 |---|---|---|
 | revision at 980 ps | base | functional revision (base with the patch) |
 | placed standard cells at 980 ps | 70,724 | 70,768 |
@@ -140,9 +141,10 @@ configuration, the ECO scripts, the runs table and a manifest of every file
 with its SHA-256. The LEF, Liberty and SDC of both deliverables are kept in
 `views/980` and `views/940`, and `signoff` checks them against a rebuild.
 `doc/integration.rst` describes the contents and what the SoC must match.
-The manifests of run r12's hand-off are `runs/r12_handoff_980.txt` and
-`runs/r12_handoff_940.txt`; their three SPEF views now share one checksum,
-since the header no longer carries a date.
+The manifests of the release run's hand-off are `runs/r13_handoff_980.txt`
+and `runs/r13_handoff_940.txt`. Every file line in them, the SPEF views
+included, has the checksum of run r12's (`runs/r12_handoff_*.txt`), since
+the SPEF header no longer carries a date.
 
 ## Closed and open
 
@@ -159,13 +161,12 @@ utilization, SLVT share, latency, the frozen macros, the ECO budget, the
 cells touched by the functional change and the base's identity). Each of
 these but the reset check has a `[[fault]]` entry that makes it fail, so
 `signoff`'s `faults` check judges them.
+The wrapper proofs of `make formal-e7` carry a run that must find a
+counterexample. The clean release run of release 1.3 (run r13, design
+review F3) is closed.
 
 Open:
 
-- The clean release run: one `make signoff` with `--release` for both
-  deliverables from a clean checkout of the release commit, and the
-  hand-off manifests from it (design review F3). Until then neither
-  deliverable is signed off with `--release`.
 - The SI pins' margin at global route over-fixes: 238 of the base's 252 SI
   hold cells added at global route are needed at no corner (F6). The base is
   frozen through the functional change.
@@ -181,6 +182,25 @@ Open:
   reached at three curve iterations.
 - Figures on paths through the fakeram macros are estimates, since their
   timing views are typical only.
+
+## Release 1.3
+
+Release 1.3 is commit 6bfe41a: its sources, patches, flow, sign-off
+configurations, views and recorded figures. Later commits add records,
+documents and the E7 wrapper proofs (`make formal-e7`), and change nothing
+that the build reads. Run r13 checked out that commit into a clean folder
+with an empty build folder and ran `make signoff
+SIGNOFF_FIX_FLAGS=--release SIGNOFF_ECO_FLAGS=--release` (4 h 30 min 41 s
+on eight threads, `signoff: 4 passed, 0 failed`) and `make handoff` (21 s).
+
+- Base: identical to release 1.2 by checksum, 13 of 13 items.
+- 980 ps functional revision: SIGNOFF PASS with `--release`, 32 checks
+  passed and 2 with nothing to judge (antenna, levels); fix checks 6 of 6.
+- 940 ps revision: SIGNOFF PASS with `--release`, 32 checks passed and 2
+  with nothing to judge (antenna, levels); ECO checks 6 of 6.
+- `signoff/pending` is empty for both.
+- The hand-off manifests are `runs/r13_handoff_980.txt` and
+  `runs/r13_handoff_940.txt`, equal file for file to run r12's.
 
 ## Release 1.2
 
@@ -301,4 +321,8 @@ runs 58 min. In run r12 the patched synthesis took 5.7 min, the functional
 ECO stage 40 min (32 min of it in the detailed router), the final stage and
 GDS 4 min, each deliverable's views about 12 min, the functional revision's
 sign-off 49 min, the 940 ps round 1 with two attempts 14 min, and its
-sign-off 27 min.
+sign-off 27 min. In run r13, the clean release run, the base took 2 h 3 min
+(detailed route 51 min, hold ECO stage 30 min), the functional ECO stage
+32 min, the sign-off of the 980 ps and 940 ps revisions 31 and 28 min, and
+the whole `make signoff` 4 h 31 min; `runs/r13_clean_release.rst` gives
+every stage.
