@@ -16,17 +16,6 @@ endif
 
 FLOW_COMMON := flow/config.tcl flow/platform.tcl
 
-# release 1.3 functional revision: patched sources, synthesis and final database (below)
-FIX_DIR := $(BUILD)/fix
-FIX_SRC := $(FIX_DIR)/src
-FIX_DESIGN_JSON := eco/fix/design.json
-FIX_PATCHES := $(sort $(wildcard eco/fix/*.patch))
-FIX_SYNTH_DIR := $(FIX_DIR)/synth
-FIX_SYNTH_NETLIST := $(FIX_SYNTH_DIR)/bolgatanga.v
-FIX_FINAL_DIR := $(FIX_DIR)/final
-FIX_FINAL_DB := $(FIX_FINAL_DIR)/bolgatanga.odb
-FIX_FINAL_GDS := $(FIX_FINAL_DIR)/bolgatanga.gds
-FIX_ECO_DIR := $(FIX_DIR)/eco
 SDC := flow/bolgatanga.sdc
 
 SYNTH_DIR := $(BUILD)/synth
@@ -51,7 +40,7 @@ endef
 
 $(eval $(call content_stamp,synth,flow/synth.tcl flow/abc.script $(FLOW_COMMON) $(DESIGN_JSON) $(RTL)))
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/checks.tcl $(FLOW_COMMON) $(SDC)))
-$(eval $(call content_stamp,global,flow/global_place.tcl flow/checks.tcl $(FLOW_COMMON) $(SDC)))
+$(eval $(call content_stamp,global,flow/global_place.tcl flow/spares.tcl flow/checks.tcl $(FLOW_COMMON) $(SDC)))
 $(eval $(call content_stamp,place,flow/place.tcl flow/checks.tcl flow/layout_image.py $(FLOW_COMMON) $(SDC)))
 
 .PHONY: FORCE
@@ -98,18 +87,14 @@ check-floorplan: $(PLACE_DB)
 cases:
 	python3 tests/gen_cases.py
 
-# The base's generator writes every case but the release 1.3 size case, whose files come from the
-# patched generator (make fix-check-cases), so each compares only the files that it writes.
 check-cases:
 	rm -rf $(BUILD)/cases
 	python3 tests/gen_cases.py --out $(BUILD)/cases > /dev/null
-	@failed=0; for file in $(BUILD)/cases/*; do \
-	  cmp -s $$file tests/cases/$$(basename $$file) || { echo "check-cases: $$(basename $$file) differs"; failed=1; }; \
-	done; test $$failed -eq 0
+	diff -rq tests/cases $(BUILD)/cases
 
 # the top-level testbench on the RTL, outside sign-off
 BENCH_DIR := $(BUILD)/bench
-BENCH_CASES := workload estimator reset pairing upsampler status waits registers extremes lines random
+BENCH_CASES := workload estimator reset pairing upsampler status waits registers extremes lines random size
 BENCH_FILES := tb/models/fakeram_256x64.v tb/models/fakeram7_2048x39.v tb/models/ICGx1_ASAP7_75t_L.v tb/bolgatanga_tb.sv
 
 $(BENCH_DIR)/bolgatanga_tb: $(RTL) $(BENCH_FILES)
@@ -130,7 +115,7 @@ function:
 	$(SIGNOFF) run signoff/bolgatanga.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := check-cases fix-check-cases function fix-function-ci formal-e7 flow-ci early check-floorplan
+CI_STEPS := check-cases function formal-e7 flow-ci early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -209,8 +194,28 @@ $(FINAL_GDS): $(FINAL_DB) $(STAMPS)/gds.sha
 # corner at which they are needed (outside sign-off)
 .PHONY: hold-buffers
 hold-buffers: $(FINAL_DB)
-	python3 scripts/hold_buffers.py --db $(FINAL_DB) --cts-db $(CTS_DB) --route-db $(ROUTE_DIR)/global.odb \
-	  --spef $(ECO_DIR)/after.spef --out $(BUILD)/hold_buffers
+	python3 scripts/hold_buffers.py --cts-db $(CTS_DB) --route-db $(ROUTE_DIR)/global.odb --routed-db $(ROUTE_DB) \
+	  --postroute-db $(POSTROUTE_DB) --eco-db $(ECO_DB) --db $(FINAL_DB) --spef $(ECO_DIR)/after.spef --out $(BUILD)/hold_buffers
+
+# Spare cells: the list written at global placement is the reference for every later database.
+SPARE_LIST := $(PLACE_DIR)/spares.txt
+SPARE_FLOPS := $(BUILD)/checks/spare_flops.txt
+SPARES_DB ?= $(firstword $(wildcard $(BUILD)/final/bolgatanga.odb) $(PLACE_DB))
+
+.PHONY: check-spares check-spares-stages
+check-spares:
+	SPARES_DB=$(SPARES_DB) SPARES_LIST=$(SPARE_LIST) $(OPENROAD) scripts/check_spares.tcl
+
+check-spares-stages:
+	@failed=0; for db in $(PLACE_DB) $(CTS_DB) $(ROUTE_DB) $(FINAL_DB); do \
+	  echo "check-spares: $$db"; \
+	  $(MAKE) --no-print-directory check-spares SPARES_DB=$$db || failed=1; \
+	done; test $$failed -eq 0
+
+$(SPARE_FLOPS): $(SPARE_LIST)
+	mkdir -p $(CHECKS_DIR)
+	awk '$$6 == "spare" && $$2 ~ /^SDFH/ {print $$1}' $< > $@
+	test -s $@
 
 # project checks: scan shift, reset, clock tree, utilization, SLVT share and latency, each on the
 # latest database that exists (final, then clock tree, then placement)
@@ -219,7 +224,7 @@ SCAN_DB ?= $(firstword $(wildcard $(BUILD)/final/bolgatanga.odb) $(PLACE_DB))
 SCAN_NETLIST ?= $(wildcard $(BUILD)/final/bolgatanga.v)
 CLOCK_DB ?= $(firstword $(wildcard $(BUILD)/final/bolgatanga.odb $(BUILD)/cts/bolgatanga.odb))
 CLOCK_SPEF ?=
-CLOCK_NEW_SINKS ?=
+CLOCK_NEW_SINKS ?= $(SPARE_FLOPS)
 VT_DB ?= $(firstword $(wildcard $(BUILD)/final/bolgatanga.odb $(BUILD)/cts/bolgatanga.odb) $(PLACE_DB))
 PROJECT_CHECKS := check-scan check-reset check-clock check-utilization check-vt check-latency
 
@@ -231,7 +236,7 @@ check-scan:
 check-reset:
 	scripts/check_reset.sh -o $(CHECKS_DIR)/reset
 
-check-clock:
+check-clock: $(SPARE_FLOPS)
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_NEW_SINKS=$(CLOCK_NEW_SINKS) $(OPENROAD) scripts/check_clock.tcl
 
 check-utilization:
@@ -268,22 +273,32 @@ outlook: $(FINAL_DB)
 	  cat $(OUTLOOK_DIR)/$$corner.rpt; \
 	done
 
-# Sign-off of release 1.3: every stage of the base to its GDS, the base's identity with release 1.2
-# by checksum, then the 980 ps functional revision and the 940 ps ECO revision, each with every
-# signoff check and the project's own checks. The base's identity and the functional revision's
-# sign-off run side by side. It runs outside CI; a failing step does not stop the others.
-# make signoff-base signs off the base alone, as in release 1.2.
+# Sign-off: every stage of the base to its GDS, the base (980 ps) with every signoff check and the
+# project's own checks, then the 940 ps ECO revision likewise. It runs outside CI; a failing step
+# does not stop the others. SIGNOFF_FLAGS and SIGNOFF_ECO_FLAGS pass --release or --record to the
+# two configurations' runs.
 SIGNOFF_OUT := $(BUILD)/signoff/bolgatanga
-FIX_SIGNOFF_OUT := $(BUILD)/signoff/bolgatanga_fix
-SIGNOFF_STEPS := base-and-fix fix-checks signoff-eco-run eco-checks
+SIGNOFF_STEPS := signoff-run base-checks signoff-eco-run eco-checks
 
-.PHONY: signoff signoff-run signoff-base signoff-fix-run fix-checks base-and-fix check-fix-touched
-# SIGNOFF_FLAGS, SIGNOFF_FIX_FLAGS and SIGNOFF_ECO_FLAGS pass --release or --record (one of them a
-# run) to the three configurations' runs.
-signoff-run: $(FINAL_GDS) views-base
+.PHONY: signoff signoff-run signoff-base base-checks
+signoff-run: $(FINAL_GDS) views-980
 	$(SIGNOFF) run signoff/bolgatanga.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
-BASE_STEPS := signoff-run project-checks outlook
+# project checks on the base; the clock check confirms that each spare flop hangs on the ungated
+# branch, and the spare check runs on every stage's database
+BASE_CHECKS := $(PROJECT_CHECKS) check-spares-stages outlook
+base-checks: $(FINAL_GDS)
+	@passed=0; failed=0; \
+	for check in $(BASE_CHECKS); do \
+	  echo "base checks: $$check"; \
+	  if $(MAKE) --no-print-directory $$check CLOCK_NEW_SINKS=$(SPARE_FLOPS) \
+	      UTIL_LATER_DBS="$(PLACE_DB) $(CTS_DB) $(FINAL_DB)"; then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "base checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+BASE_STEPS := signoff-run base-checks
 signoff-base: $(FINAL_GDS)
 	@passed=0; failed=0; \
 	for step in $(BASE_STEPS); do \
@@ -293,41 +308,6 @@ signoff-base: $(FINAL_GDS)
 	done; \
 	echo "signoff-base: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
-
-signoff-fix-run: $(FIX_FINAL_GDS) views-980
-	$(SIGNOFF) run signoff/bolgatanga_fix.toml -j 8 $(SIGNOFF_FIX_FLAGS) --out $(FIX_SIGNOFF_OUT)
-
-# the base's identity (its views on two threads) beside the functional revision's sign-off
-base-and-fix: $(FIX_FINAL_GDS)
-	@BOLGATANGA_THREADS=2 $(MAKE) --no-print-directory base-identity > $(BUILD)/check_base_identity.log 2>&1 & \
-	identity=$$!; \
-	$(MAKE) --no-print-directory signoff-fix-run; fix=$$?; \
-	wait $$identity; base=$$?; \
-	cat $(BUILD)/check_base_identity.log; \
-	test $$fix -eq 0 -a $$base -eq 0
-
-# project checks on the functional revision's final database; the clock check also confirms that
-# no clock gate is upstream of a flop that the patch adds
-FIX_CHECKS := check-scan check-clock check-utilization check-vt check-frozen-macros check-fix-touched
-fix-checks: $(FIX_FINAL_GDS)
-	@passed=0; failed=0; \
-	for check in $(FIX_CHECKS); do \
-	  echo "fix checks: $$check"; \
-	  if $(MAKE) --no-print-directory $$check SCAN_DB=$(FIX_FINAL_DB) SCAN_NETLIST=$(FIX_FINAL_DIR)/bolgatanga.v \
-	      CLOCK_DB=$(FIX_FINAL_DB) CLOCK_NEW_SINKS=$(FIX_ECO_DIR)/new_sinks.txt VT_DB=$(FIX_FINAL_DB) \
-	      CHECKS_DIR=$(BUILD)/checks_fix FM_BASE_DB=$(FINAL_DB) FM_ECO_DB=$(FIX_FINAL_DB) \
-	      UTIL_LATER_DBS="$(PLACE_DB) $(CTS_DB) $(FINAL_DB) $(FIX_FINAL_DB)"; then \
-	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	done; \
-	echo "fix checks: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-
-# cells touched by the functional change within 1% of the base's, no start cell moved, the count
-# set beside the estimate made before the change
-check-fix-touched:
-	ECO_BASE=$(FINAL_DB) ECO_FINAL=$(FIX_FINAL_DB) ECO_SHARE=0.01 ECO_NO_MOVES=1 \
-	  ECO_NEW_FLOPS=$(FIX_ECO_DIR)/new_sinks.txt ECO_ESTIMATE=$(FIX_ECO_DIR)/estimate.txt \
-	  $(OPENROAD) scripts/check_eco_budget.tcl
 
 # Each step prints its start time and the machine's load, for the run record.
 signoff:
@@ -343,8 +323,7 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The 940 ps ECO revision (signoff/bolgatanga_eco.toml): rounds on the 980 ps functional revision's
-# final database, each in eco/, each saving its own database under build/eco940/; the last round's
+# The 940 ps ECO revision (signoff/bolgatanga_eco.toml): rounds on the base's final database, each in eco/, each saving its own database under build/eco940/; the last round's
 # is the revision's final. Round 0 is that database timed at 940 ps, and its hold margins bind every
 # later round.
 ECO_REV_DIR := $(BUILD)/eco940
@@ -357,8 +336,8 @@ ECO_TIMING := eco/timing.tcl eco/summary.sh $(FLOW_COMMON) $(SDC)
 $(eval $(call content_stamp,eco_r0,eco/round0.sh $(ECO_TIMING)))
 $(eval $(call content_stamp,eco_r1,eco/round1.sh eco/vt_swap.tcl flow/gds.py $(ECO_TIMING)))
 
-$(ECO_REV_DIR)/r0/bolgatanga.odb: $(FIX_FINAL_GDS) $(STAMPS)/eco_r0.sha
-	OPENROAD="$(OPENROAD)" eco/round0.sh $(FIX_FINAL_DIR) $(ECO_REV_DIR)/r0
+$(ECO_REV_DIR)/r0/bolgatanga.odb: $(FINAL_GDS) $(STAMPS)/eco_r0.sha
+	OPENROAD="$(OPENROAD)" eco/round0.sh $(FINAL_DIR) $(ECO_REV_DIR)/r0
 
 $(ECO_REV_DIR)/r1/bolgatanga.odb: $(ECO_REV_DIR)/r0/bolgatanga.odb $(STAMPS)/eco_r1.sha
 	OPENROAD="$(OPENROAD)" eco/round1.sh $(ECO_REV_DIR)/r0 $(ECO_REV_DIR)/r0 $(ECO_REV_DIR)/r1
@@ -371,29 +350,30 @@ $(ECO_REV_FINAL): $(ECO_REV_DIR)/$(ECO_LAST_ROUND)/bolgatanga.odb
 .PHONY: eco-revision signoff-eco signoff-eco-run eco-checks check-frozen-macros check-eco-budget
 eco-revision: $(ECO_REV_FINAL)
 
-FM_BASE_DB ?= $(FIX_FINAL_DB)
+FM_BASE_DB ?= $(FINAL_DB)
 FM_ECO_DB ?= $(ECO_REV_FINAL)
 check-frozen-macros:
 	FM_BASE=$(FM_BASE_DB) FM_ECO=$(FM_ECO_DB) $(OPENROAD) scripts/check_frozen_macros.tcl
 
-# touched cells within 4% of the functional revision's, and flops, clock tree, ports, pins and
+# touched cells within 4% of the base's placed standard cells, and flops, clock tree, ports, pins and
 # outline unchanged
 check-eco-budget:
-	ECO_BASE=$(FIX_FINAL_DB) ECO_FINAL=$(ECO_REV_FINAL) $(OPENROAD) scripts/check_eco_budget.tcl
+	ECO_BASE=$(FINAL_DB) ECO_FINAL=$(ECO_REV_FINAL) $(OPENROAD) scripts/check_eco_budget.tcl
 
 signoff-eco-run: $(ECO_REV_FINAL) views-940
 	$(SIGNOFF) run signoff/bolgatanga_eco.toml -j 8 $(SIGNOFF_ECO_FLAGS) --out $(ECO_SIGNOFF_OUT)
 
 # project checks on the revision's final database; the clock check's port limit does not follow the
 # period, so it holds at 940 ps as at 980
-ECO_CHECKS := check-scan check-clock check-utilization check-vt check-frozen-macros check-eco-budget
+ECO_CHECKS := check-scan check-clock check-utilization check-vt check-frozen-macros check-eco-budget check-spares
 eco-checks: $(ECO_REV_FINAL)
 	@passed=0; failed=0; \
 	for check in $(ECO_CHECKS); do \
 	  echo "eco checks: $$check"; \
 	  if $(MAKE) --no-print-directory $$check SCAN_DB=$(ECO_REV_FINAL) SCAN_NETLIST=$(ECO_REV_FINAL_DIR)/bolgatanga.v \
-	      CLOCK_DB=$(ECO_REV_FINAL) VT_DB=$(ECO_REV_FINAL) CHECKS_DIR=$(BUILD)/checks_eco \
-	      UTIL_LATER_DBS="$(PLACE_DB) $(CTS_DB) $(FINAL_DB) $(FIX_FINAL_DB) $(ECO_REV_FINAL)"; then \
+	      CLOCK_DB=$(ECO_REV_FINAL) VT_DB=$(ECO_REV_FINAL) SPARES_DB=$(ECO_REV_FINAL) \
+	      CHECKS_DIR=$(BUILD)/checks_eco SPARE_FLOPS=$(SPARE_FLOPS) \
+	      UTIL_LATER_DBS="$(PLACE_DB) $(CTS_DB) $(FINAL_DB) $(ECO_REV_FINAL)"; then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "eco checks: $$passed passed, $$failed failed"; \
@@ -412,8 +392,7 @@ signoff-eco: $(ECO_REV_FINAL)
 
 # Hand-off views of each revision's final database: abstract LEF, Liberty and SPEF at SS, TT and FF,
 # and the SDC of both modes. GDS and netlist come from the final stage. The 980 ps package is the
-# functional revision's (build/views/980) and the 940 ps package the ECO revision's; the base's
-# views (build/views/base) only show that the base is release 1.2's.
+# base's (build/views/980) and the 940 ps package the ECO revision's.
 VIEWS_SESSIONS := SS:func TT:func FF:func SS:shift
 VIEWS_NAMES := .lef _SS.lib _TT.lib _FF.lib _SS.spef _TT.spef _FF.spef _func.sdc _shift.sdc
 
@@ -438,12 +417,10 @@ $(BUILD)/views/$(1)/files.txt: $(3) $(STAMPS)/views.sha
 	mv $$@.new $$@
 endef
 
-$(eval $(call views_rule,base,980,$(FINAL_DB)))
-$(eval $(call views_rule,980,980,$(FIX_FINAL_DB)))
+$(eval $(call views_rule,980,980,$(FINAL_DB)))
 $(eval $(call views_rule,940,940,$(ECO_REV_FINAL)))
 
-.PHONY: views views-base views-980 views-940 handoff commit-views check-base-identity base-identity
-views-base: $(BUILD)/views/base/files.txt
+.PHONY: views views-980 views-940 handoff commit-views
 views-980: $(BUILD)/views/980/files.txt
 views-940: $(BUILD)/views/940/files.txt
 views: views-980 views-940
@@ -458,113 +435,20 @@ commit-views: views
 	done
 	git status --short views
 
-# Hand-off: one folder per deliverable revision with its database, GDS, netlist, views, limits,
-# ECO scripts, runs table and a manifest of checksums.
-
-# The rebuilt base against release 1.2's hand-off manifest (run r11)
-check-base-identity:
-	scripts/check_base_identity.sh runs/r11_handoff_980.txt runs/r11_spef_body_980.txt $(FINAL_DIR) $(BUILD)/views/base
-
-base-identity: $(FINAL_GDS) views-base
-	$(MAKE) --no-print-directory check-base-identity
+# Hand-off: one folder per deliverable revision with its database, GDS, netlist, views, spare list,
+# limits, ECO scripts, runs table and a manifest of checksums.
 HANDOFF_DIR := $(BUILD)/handoff
 
 handoff: views
-	flow/handoff.sh 980 $(FIX_FINAL_DIR) $(BUILD)/views/980 signoff/bolgatanga_fix.toml $(HANDOFF_DIR)/bolgatanga_980
-	flow/handoff.sh 940 $(ECO_REV_FINAL_DIR) $(BUILD)/views/940 signoff/bolgatanga_eco.toml $(HANDOFF_DIR)/bolgatanga_940
+	OPENROAD="$(OPENROAD)" flow/handoff.sh 980 $(FINAL_DIR) $(BUILD)/views/980 signoff/bolgatanga.toml $(HANDOFF_DIR)/bolgatanga_980
+	OPENROAD="$(OPENROAD)" flow/handoff.sh 940 $(ECO_REV_FINAL_DIR) $(BUILD)/views/940 signoff/bolgatanga_eco.toml $(HANDOFF_DIR)/bolgatanga_940
 
-# Release 1.3 functional revision (980 ps): the patches in eco/fix/ applied to a copy of the RTL,
-# bench and model, synthesized with the base's script, and built into the base's final database by
-# a functional ECO (eco/fix/functional.sh).
-
-$(eval $(call content_stamp,fix_src,$(FIX_PATCHES) $(RTL) tb/bolgatanga_tb.sv model/bolgatanga_model.py tests/gen_cases.py))
-$(eval $(call content_stamp,fix_synth,flow/synth.tcl flow/abc.script $(FLOW_COMMON) $(FIX_DESIGN_JSON) $(FIX_PATCHES) $(RTL)))
-
-.PHONY: fix-sources fix-synth
-fix-sources: $(FIX_SRC)/files.txt
-fix-synth: $(FIX_SYNTH_NETLIST)
-
-$(FIX_SRC)/files.txt: $(STAMPS)/fix_src.sha
-	rm -rf $(FIX_SRC)
-	mkdir -p $(FIX_SRC)/tests
-	cp -r rtl tb model $(FIX_SRC)/
-	cp tests/gen_cases.py $(FIX_SRC)/tests/
-	for patch in $(FIX_PATCHES); do patch -s -p1 -d $(FIX_SRC) < $$patch || exit 1; done
-	cd $(FIX_SRC) && find . -type f | sort > files.txt
-
-$(FIX_SYNTH_NETLIST): $(FIX_SRC)/files.txt $(STAMPS)/fix_synth.sha
-	mkdir -p $(FIX_SYNTH_DIR)
-	DESIGN_JSON=$(FIX_DESIGN_JSON) SYNTH_DIR=$(FIX_SYNTH_DIR) $(YOSYS) -c flow/synth.tcl > $(FIX_SYNTH_DIR)/synth.log 2>&1 \
-	  || (tail -20 $(FIX_SYNTH_DIR)/synth.log; exit 1)
-	cat $(FIX_SYNTH_DIR)/units.rpt
-
-fix-check-cases: $(FIX_SRC)/files.txt
-	rm -rf $(FIX_DIR)/cases
-	python3 $(FIX_SRC)/tests/gen_cases.py --out $(FIX_DIR)/cases > /dev/null
-	diff -rq tests/cases $(FIX_DIR)/cases
-
-# the patched bench on the patched RTL, outside sign-off
-FIX_BENCH_DIR := $(FIX_DIR)/bench
-FIX_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FIX_DESIGN_JSON)"))["files"]))')
-FIX_BENCH_CASES := $(BENCH_CASES) size
-
-$(FIX_BENCH_DIR)/bolgatanga_tb: $(FIX_SRC)/files.txt
-	mkdir -p $(FIX_BENCH_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal --top-module bolgatanga_tb --Mdir $(FIX_BENCH_DIR)/obj -o ../bolgatanga_tb \
-	  $(FIX_RTL) $(addprefix $(FIX_SRC)/,$(BENCH_FILES)) > $(FIX_BENCH_DIR)/build.log 2>&1 \
-	  || (tail -20 $(FIX_BENCH_DIR)/build.log; exit 1)
-
-.PHONY: fix-check-cases fix-bench fix-function fix-function-ci
-fix-bench: $(FIX_BENCH_DIR)/bolgatanga_tb
-	@failed=0; for name in $(FIX_BENCH_CASES); do \
-	  $(FIX_BENCH_DIR)/bolgatanga_tb +case=$$name +period_ns=0.98 > $(FIX_BENCH_DIR)/$$name.log 2>&1; \
-	  result=$$(grep '^BENCH ' $(FIX_BENCH_DIR)/$$name.log | tail -1 | grep -c 'BENCH PASS' || true); \
-	  if [ "$$result" = 1 ] && ! grep -q 'BENCH FAIL' $(FIX_BENCH_DIR)/$$name.log; then echo "$$name: pass"; else echo "$$name: FAIL"; failed=1; fi; \
-	done; test $$failed -eq 0
-
-# the patched bench on the patched RTL in CI
-fix-function-ci: $(FIX_SRC)/files.txt
-	$(SIGNOFF) run signoff/bolgatanga_fix.toml --only lock,design,bench --out $(BUILD)/signoff/fix_ci
-
-# sign-off checks of the patched sources
-fix-function: $(FIX_SRC)/files.txt
-	$(SIGNOFF) run signoff/bolgatanga_fix.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/fix_function
-
-# The functional ECO: the patch is found by simulation (eco/fix/netlist_patch.py), then built,
-# placed, repaired and routed on the base's final database in one session (eco/fix/functional.tcl).
-# The final stage's script adds the fillers and writes the DEF and the netlist.
-$(eval $(call content_stamp,fix_eco,eco/fix/netlist_patch.py eco/fix/functional.tcl $(BACKEND_COMMON)))
-
-$(FIX_ECO_DIR)/bolgatanga.odb: $(FIX_SYNTH_NETLIST) $(FINAL_GDS) $(STAMPS)/fix_eco.sha
-	rm -rf $(FIX_ECO_DIR)
-	mkdir -p $(FIX_ECO_DIR)
-	openroad -python -no_splash -exit eco/fix/netlist_patch.py $(FINAL_DB) $(FIX_SYNTH_NETLIST) $(FIX_ECO_DIR) \
-	  > $(FIX_ECO_DIR)/patch.log 2>&1 || (tail -20 $(FIX_ECO_DIR)/patch.log; exit 1)
-	grep -h 'registers:\|patch:' $(FIX_ECO_DIR)/patch.log
-	FIX_DB=$(FINAL_DB) FIX_PATCH=$(FIX_ECO_DIR)/patch.json FIX_OUT=$(FIX_ECO_DIR) \
-	  $(OPENROAD) eco/fix/functional.tcl > $(FIX_ECO_DIR)/functional.log 2>&1 \
-	  || (tail -20 $(FIX_ECO_DIR)/functional.log; exit 1)
-	grep -h 'FLW-01[5-6][0-9]' $(FIX_ECO_DIR)/functional.log
-
-$(FIX_FINAL_DB): $(FIX_ECO_DIR)/bolgatanga.odb $(STAMPS)/final.sha
-	mkdir -p $(FIX_FINAL_DIR)
-	ECO_DB=$(FIX_ECO_DIR)/bolgatanga.odb FINAL_DIR=$(FIX_FINAL_DIR) $(OPENROAD) flow/final.tcl \
-	  > $(FIX_FINAL_DIR)/final.log 2>&1 || (tail -20 $(FIX_FINAL_DIR)/final.log; exit 1)
-
-$(FIX_FINAL_GDS): $(FIX_FINAL_DB) $(STAMPS)/gds.sha
-	klayout -zz -r flow/gds.py -rd def_file=$(FIX_FINAL_DIR)/bolgatanga.def -rd gds_file=$@ > $(FIX_FINAL_DIR)/gds.log 2>&1 \
-	  || (tail -20 $(FIX_FINAL_DIR)/gds.log; exit 1)
-
-.PHONY: fix-eco fix-final
-fix-eco: $(FIX_ECO_DIR)/bolgatanga.odb
-fix-final: $(FIX_FINAL_GDS)
-
-# Wrapper halves of the proofs that no port sequence shows control mutants 96 and 104.
+# Wrapper halves of the proofs that no port sequence shows control mutants 97 and 105.
 # Each proof must end PASS, each cover run must reach every cover, and the run that allows
 # one-cycle resets must find a counterexample. The proof script reads the mutant copies from
 # build/formal/mutants.
 FORMAL_DIR := $(BUILD)/formal
-FORMAL_TASKS := mutant96:PASS mutant96_cover:PASS mutant104:PASS mutant104_cover:PASS mutant104_one_cycle_reset:FAIL
+FORMAL_TASKS := mutant97:PASS mutant97_cover:PASS mutant105:PASS mutant105_cover:PASS mutant105_one_cycle_reset:FAIL
 
 .PHONY: formal-e7
 formal-e7:

@@ -58,7 +58,8 @@
       "+case=registers",
       "+case=extremes",
       "+case=lines",
-      "+case=random"
+      "+case=random",
+      "+case=size"
     ]
   },
   "spec": "doc/specification.rst",

@@ -149,8 +149,16 @@ outcome. Stream order means the order in which the beats are taken.
    * - ``THUMB_WIDTH`` or ``THUMB_HEIGHT`` write, open thumbnail or running
        estimate
      - Taken at once. The new size applies from the next thumbnail's first
-       beat.
+       beat, which also takes its size verdict from it. An open thumbnail
+       keeps the size and the verdict of its own first beat.
      - ``registers``, ``size``
+   * - thumbnail close of a bad size, beat that waits for an idle
+       estimator
+     - No estimate starts, no bank state changes and ``STATUS`` bit 6 is
+       set. A thumbnail's first beat, a weight write data beat or a
+       ``LAYER_SHIFT`` write data beat offered right behind the close is
+       held for one cycle and then goes on.
+     - ``size``
    * - register write, later read of the same register
      - The read returns the written value, in stream order.
      - ``registers``, ``status``
@@ -208,10 +216,9 @@ Testbench
 
 The top-level testbench checks every output beat against the reference
 model, including the pixel latency of every pixel beat and the order and
-content of every status beat. It has twelve runs, and all pass on the
-patched RTL at ``CURVE_ITERATIONS`` = 3. The ``size`` run needs the size
-check, so it is run on the patched RTL only. Release 1.2's RTL fails it by a
-time-out.
+content of every status beat. It has twelve runs, and all pass at
+``CURVE_ITERATIONS`` = 3. The ``size`` run needs the size check, which
+release 1.2's RTL does not have, and there it fails by a time-out.
 
 ============= ====================================================================
 run           what it covers

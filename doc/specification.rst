@@ -24,25 +24,24 @@ kit's fakeram macros. It is built with ``CURVE_ITERATIONS`` = 3, the value
 whose synthesized size is nearest the planned 52,000 cells. It is signed off
 at 980 ps and then taken to 940 ps by timing ECO on the routed database.
 
-Release 1.3 adds a check of the thumbnail size (section Ordering rules,
-Thumbnail size), made as a functional ECO on the signed-off layout of release
-1.2. The chain has three revisions:
+The size of every thumbnail is checked at its first beat (section Ordering
+rules, Thumbnail size). A thumbnail of a bad size gets no estimate, and
+``STATUS`` bit 6 reports it. The check was added after RTL freeze (section
+Floorplan and clocking, Outline and macros). Release 1.2's RTL does not have
+it, and release 1.3 carries it as a functional ECO revision of the release
+1.2 layout. From release 1.4 on it is part of the base RTL in ``rtl/``, so
+both revisions have it:
 
-=========================== ============================= ======== ==========
-revision                    start                         period   size check
-=========================== ============================= ======== ==========
-base (release 1.2 layout)   RTL of release 1.2            980 ps   no
-980 ps functional revision  the base's final database     980 ps   yes
-940 ps revision             the 980 ps functional         940 ps   yes
-                            revision's final database
-=========================== ============================= ======== ==========
+========== ========================== ========
+revision   start                      period
+========== ========================== ========
+base       the RTL in ``rtl/``        980 ps
+940 ps     the base's final database  940 ps
+========== ========================== ========
 
-The base is the start of the chain and is not delivered. Its RTL is the one
-in ``rtl/``, which is release 1.2's. The two deliverable revisions are built
-from the patched RTL, which is ``rtl/`` with the release 1.3 RTL patch
-(``eco/fix/rtl.patch``) applied. Apart from the size check and ``STATUS``
-bit 6, the revisions behave alike. Nothing on the pixel path, the throughput,
-the latency, the estimator's time or any other register changes.
+The two revisions have the same logic. The size check changed nothing on the
+pixel path, the throughput, the latency, the estimator's time or any other
+register.
 
 Rates and sizes
 ---------------
@@ -245,8 +244,7 @@ bit   meaning
 6     size error: set when a thumbnail closes with a bad size and cleared
       when one closes with a good size (section Ordering rules, Thumbnail
       size). A thumbnail dropped by a frame's first beat never closes and
-      leaves the bit unchanged. The base has no size check, and there the
-      bit reads as 0.
+      leaves the bit unchanged.
 ===== ========================================================================
 
 Bits 0, 2 and 3 change when an estimate starts and ends, so a read gives a
@@ -271,13 +269,10 @@ direction) and ``PHASE_X`` and ``PHASE_Y`` between -65536 and 0 (-1.0 to
 centre-aligned sampling: step ``round(65536*60/3840)`` and
 ``round(65536*34/2160)``, phase ``step/2 - 32768``.
 
-A thumbnail size outside these ranges is still not allowed. In release 1.3
-such a thumbnail is dropped and reported in ``STATUS`` bit 6, so one camera
-context programmed wrongly no longer stops the engine for the others. The
-base has no check. There a height of 0 (and sizes such as 63x63) hangs the
-estimator until reset, and every later thumbnail and weight write waits for
-it. Other bad sizes (width 0 with a height of at least 1, 61x3, 4x35) finish
-an estimate on garbage.
+A thumbnail size outside these ranges is still a programming error. The block
+drops such a thumbnail and reports it in ``STATUS`` bit 6 (section Ordering
+rules, Thumbnail size), so one camera context programmed wrongly cannot stop
+the engine for the others.
 
 Ordering rules
 --------------
@@ -622,23 +617,25 @@ beats at 63 x 63), so its 11-bit address can wrap to 0, but no estimate reads th
 Figures that depend on the macros' timing rest on a typical-only model and are estimates.
 
 Two control mutants of the wrappers cannot be seen at the ports, and no bench case can kill
-them. In the 256x64 wrapper, ``we_q`` stuck at 0 in the logic of ``read_q`` makes a write
-load ``rdata`` three cycles later too. Every consumer takes ``rdata`` only three cycles after
-its own read, with no reset in between, and then both designs hold the same word, since the
-macro's write pins and contents never differ. The MAC array sums a line-buffer or weight
-operand only for an operation that the reset ``stage_kind`` pipeline carries to stage 5
-(``sum_enable``), and that operand was taken at stage 3, when its read returned. The
-line-buffer write-back copies taps read in the same slot, and ``row_back``, ``at_left`` and
-``at_right`` leave out exactly the padded cases in which no read was made. Arrivals write all
-64 bits from ``arrival_data``. The weight memories are written only while no estimate runs
-and read only while one does. The upsampler takes map data only when ``returning``, from the
-bank read three cycles before, and a bank is written only while its valid bit is clear, so no
-live frame reads it. In the thumbnail store's wrapper, a lost reset of ``ce_q`` lets ``ce_q``
-load ``ce`` during reset. ``running`` and the parser's ``in_valid`` clear in the first reset
-cycle, so ``ce`` is 0 for the rest of a reset of two cycles or more (the minimum is four), and
-the only difference is one read of the macro while ``read_q`` is held at 0. After a one-cycle
-reset the stale word reaches ``thumb_data``, which feeds only the MAC array's thumbnail operand
-and is never summed for the same reason as above.
+them. Sign-off draws them as mutants 97 and 105 on the RTL with the size check (96 and 104 on
+release 1.2's RTL), and both survive. In the 256x64 wrapper, ``we_q`` stuck at 0 in the logic
+of ``read_q`` makes a write load ``rdata`` three cycles later too. Every consumer takes
+``rdata`` only three cycles after its own read, with no reset in between, and then both
+designs hold the same word, since the macro's write pins and contents never differ. The MAC
+array sums a line-buffer or weight operand only for an operation that the reset
+``stage_kind`` pipeline carries to stage 5 (``sum_enable``), and that operand was taken at
+stage 3, when its read returned. The line-buffer write-back copies taps read in the same
+slot, and ``row_back``, ``at_left`` and ``at_right`` leave out exactly the padded cases in
+which no read was made. Arrivals write all 64 bits from ``arrival_data``. The weight memories
+are written only while no estimate runs and read only while one does. The upsampler takes map
+data only when ``returning``, from the bank read three cycles before, and a bank is written
+only while its valid bit is clear, so no live frame reads it. In the thumbnail store's
+wrapper, a lost reset of ``ce_q`` lets ``ce_q`` load ``ce`` during reset. ``running`` and the
+parser's ``in_valid`` clear in the first reset cycle, so ``ce`` is 0 for the rest of a reset
+of two cycles or more (the minimum is four), and the only difference is one read of the macro
+while ``read_q`` is held at 0. After a one-cycle reset the stale word reaches ``thumb_data``,
+which feeds only the MAC array's thumbnail operand and is never summed for the same reason as
+above.
 
 The wrapper halves of both arguments are proved by k-induction (``make formal-e7``, run in
 CI). Each wrapper is set against its mutant in a miter with the macro's read word left free,
@@ -648,8 +645,8 @@ equal three cycles after every read without a reset in between. For the thumbnai
 assumes every reset lasts at least two cycles with ``ce`` at 0 from its second cycle, and
 shows ``rdata`` equal in every cycle; a run without the length assumption finds the one-cycle
 difference. The consumer halves of both rest on the argument above and on a comparison of the
-design with both mutants in simulation, over every bench case restarted after random resets
-of 1 to 12 cycles (about 82 million cycles), where no output differed.
+design with both mutants in simulation, made in release 1.3, over every bench case restarted
+after random resets of 1 to 12 cycles (about 82 million cycles), where no output differed.
 
 Clocks, reset, modes and test
 -----------------------------
@@ -711,9 +708,26 @@ Outline and macros
   this outline is frozen with it. The netlist of run r06, which keeps the
   RTL's register names, has 65,325 cells, as has the same RTL mapped at
   980 ps (run r09), with the same cell area. An RTL change after freeze needs
-  a reason from a report, a review or a failing test. The size check of release 1.3 is
-  such a change, made after layout freeze as a functional ECO (the patch in
-  ``eco/fix/``), so ``rtl/`` stays the base's frozen RTL.
+  a reason from a report, a review or a failing test. The RTL has changed
+  once since freeze:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 22 48 30
+
+     * - change
+       - reason
+       - releases
+     * - thumbnail size check, ``STATUS`` bit 6
+       - The ``size`` case fails on release 1.2's RTL by a time-out (run
+         r12). A one-beat thumbnail of height 0 starts an estimate that
+         never ends, so the weight write behind it waits until the watchdog
+         stops the case after 251,836 cycles. On that RTL a height of 0
+         (and sizes such as 63x63) hangs the estimator until reset, and
+         other bad sizes (width 0 with a height of at least 1, 61x3, 4x35)
+         finish an estimate on garbage.
+       - release 1.3 as a functional ECO revision of the release 1.2
+         layout; in the base RTL from release 1.4
 
   .. code-block:: none
 
@@ -872,44 +886,25 @@ Timing budgets
   memories' matching error (up to 18 ps in run r05), so the hold cells carry
   all of the hold need.
 
-Functional ECO (release 1.3)
-  The size check is built into the base's final database without a new
-  layout. The patched RTL is synthesized with the base's script, and
-  ``eco/fix/netlist_patch.py`` finds the patch by simulation: both netlists
-  get the same random values at every register output, macro output and
-  input port (half of the patterns give each register word a small number,
-  so that decodes of an index against a constant are reached), with
-  ``scan_en`` at 0, and every net gets a signature and the set of sources in
-  its cone. A register whose data input differs in either is changed, and so
-  is every register that a new register reaches, because random values can
-  miss a rare case such as the read of one register index. Each changed
-  register's fan-in cone is copied from the patched netlist back to the
-  first nets that the base already has with the same signature and sources,
-  and a register that the base lacks becomes a scan flop. The same
-  comparison of the base's own synthesis against its final database finds no
-  changed register, which shows that the method does not see changes where
-  there are none.
+Functional ECO of release 1.3
+  Release 1.3 built the size check into release 1.2's final database without
+  a new layout. Its scripts are kept in release 1.3's release commit, from
+  which that release is still built. The patched RTL was synthesized with
+  the base's script, and the patch was found by simulating both netlists
+  with the same random values at every register output, macro output and
+  input port. A register whose data input differed was changed, and so was
+  every register that a new register reached. Each changed register's fan-in
+  cone was then copied back onto the first nets of the base that gave the
+  same values in simulation and had the same sources.
 
-  ``eco/fix/functional.tcl`` then builds the cells in one session on the
-  base's final database. The gates that the changed registers no longer read
-  are swept, starting from the nets that lost a register input, so the tree's
-  dummy loads are never looked at. A new logic cell starts at the mean place
-  of the cells that it connects to, the fillers within 1.5 um and two rows
-  of it are taken out, and the legalizer moves only the new cells, with every
-  start cell locked. Each new flop takes the clock leaf, the scan enable net
-  and the chain position of a named register beside it: ``kept_good`` follows
-  ``u_estimator.u_capture.open`` and ``size_error`` follows
-  ``u_sequencer.estimate_running``, both on leaves of the ungated ``clk``
-  branch, which the stage checks. The patch's endpoints are timed on
-  placement parasitics at both corners with ``scan_en`` released, and any
-  below the route stage's SI margin (14.5 ps) gets a delay cell. The nets
-  whose pins changed lose their wires and are routed again in one
-  incremental global and detailed route, and the final stage fills the gaps.
-
-  The patch touches at most 1% of the base's 70,724 placed standard cells
-  (707), counting added, removed, resized and moved cells, and moves no
-  start cell. ``netlist_patch.py`` writes its estimate before the change and
-  ``make check-fix-touched`` counts the result against it.
+  One session on the final database swept the gates that no changed
+  register read any more, placed each new cell at the mean place of the
+  cells that it connects to with every start cell locked, and hung both new
+  flops (``kept_good`` and ``size_error``) on leaves of the ungated ``clk``
+  branch. The changed nets were routed again in one incremental global and
+  detailed route. The patch touched 178 of the base's 70,724 placed
+  standard cells (111 added, 67 removed), against a limit of 707 (1%), and
+  moved no start cell.
 
 ECO revision
   After netlist freeze the 980 ps database is signed off. In release 1.3 the

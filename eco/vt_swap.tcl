@@ -113,7 +113,8 @@ proc eligible {inst} {
   global frozen_cells hold_room guard
   set name [$inst getName]
   set master [$inst getMaster]
-  if {[string match ICG* [$master getName]] || [dict exists $frozen_cells $name]} {
+  if {[string match ICG* [$master getName]] || [string match spare_* $name] ||
+      [dict exists $frozen_cells $name]} {
     return 0
   }
   if {[info exists ::env(VS_CELLS)] && $::env(VS_CELLS) eq "logic" && [$master isSequential]} {

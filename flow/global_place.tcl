@@ -22,6 +22,10 @@ set_dont_use $dont_use_cells
 # global placement
 global_placement -timing_driven -density $place_density
 
+# spare groups and their flops, which join the chains below (flow/spares.tcl)
+source $flow_dir/spares.tcl
+spare_flops
+
 # scan chains
 # Flops are split into eight bands of equal count by height, one chain each, and each band is
 # walked west to east in 5 um columns, up and down in turn. SI joins the QN net of the flop before it.
@@ -67,7 +71,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # The RTL tied scan_out low until the chains exist, and those ties now drive nothing.
 eliminate_dead_logic
-check_constrained
 
 # port buffers
 # buffer_ports skips an input held constant, so scan_en is released while the buffers go in.
@@ -81,6 +84,10 @@ foreach tie [list $tie_low $tie_high] {
   set lib_cell [get_lib_cells */[lindex $tie 0]]
   repair_tie_fanout -separation 2.0 [get_name [get_property $lib_cell library]]/[lindex $tie 0]/[lindex $tie 1]
 }
+
+# spare gates and the ties of every spare data input, once the tie repair is done
+spare_gates $out_dir/spares.txt
+
 estimate_parasitics -placement
 
 report_worst_slack -max -digits 1

@@ -21,6 +21,12 @@ for name in bolgatanga.odb bolgatanga.def bolgatanga.gds bolgatanga.v; do
   cp "$final/$name" "$out/layout/"
 done
 
+# spare list, for metal-only fixes
+SPARES_DB=$final/bolgatanga.odb SPARES_OUT=$out/layout/spares.txt ${OPENROAD:-openroad -no_init -no_splash -exit} \
+  scripts/spare_list.tcl > "$out/spare_list.log" 2>&1 || { tail -20 "$out/spare_list.log"; exit 1; }
+rm "$out/spare_list.log"
+test -s "$out/layout/spares.txt"
+
 # views
 for name in .lef _SS.lib _TT.lib _FF.lib _SS.spef _TT.spef _FF.spef _func.sdc _shift.sdc; do
   cp "$views/bolgatanga$name" "$out/views/"

@@ -17,6 +17,9 @@ read_db $::env(GLOBAL_DB)
 read_sdc $flow_dir/bolgatanga.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+# checked on a fresh load: in the global placement session, after the tie repair, tied flop inputs
+# read as unconstrained
+check_constrained
 estimate_parasitics -placement
 
 proc report_stage {stage} {
@@ -25,6 +28,16 @@ proc report_stage {stage} {
   report_tns -max -digits 1 >> $out_dir/$stage.slack.rpt
   report_design_area >> $out_dir/$stage.slack.rpt
   puts [exec cat $out_dir/$stage.slack.rpt]
+}
+
+# Spare flops keep their master: dont_touch holds them through the repairs here, and is taken off
+# again before the database is written, since the tree builder skips a dont_touch sink.
+set spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend spare_flops $inst
+  }
 }
 
 # electrical repair and legal placement
@@ -88,5 +101,8 @@ puts [exec cat $out_dir/units.rpt]
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
 
+foreach inst $spare_flops {
+  $inst setDoNotTouch 0
+}
 write_db $out_dir/bolgatanga.odb
 write_def $out_dir/bolgatanga.def

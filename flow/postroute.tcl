@@ -69,7 +69,8 @@ foreach {hold_margin setup_floor} {8.0 45.0 8.0 20.0} {
         set pin [get_pins $name]
         set inst [sta::sta_to_db_inst [$pin instance]]
         set master [[$inst getMaster] getName]
-        if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavor]} {
+        if {[string match spare_* [$inst getName]] ||
+            ![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavor]} {
           continue
         }
         set slower [[ord::get_db] findMaster ${base}_ASAP7_75t_R]

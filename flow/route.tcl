@@ -34,16 +34,17 @@ report_slacks $out_dir/global.slack.rpt
 repair_design
 repair_timing -setup -setup_margin $setup_margin_route
 
-# Hold margins by endpoint class (ps): the worst loss of hold slack of an endpoint of that class
-# between this stage's repaired database and the extracted one, over the endpoints within 20 ps of
-# a miss at SS or FF in run r09 (scripts/hold_classes.py gap; the table is in the record of run
-# r10), rounded up to half a picosecond. Memory inputs lost up to 17.0 ps, SI pins 14.4 ps, other
-# register inputs 8.3 ps and port paths 7.9 ps, which go with the register inputs. One margin of
-# 10 ps for every class had been short for the memory inputs. In trials on run r10's tree, the SI
-# margin of 14 ps took 170 hold cells where 8 ps took 33.
+# Hold margins by endpoint class (ps), from the loss of hold slack per endpoint between this
+# stage's repaired database and the extracted one in run r09 (scripts/hold_classes.py gap; the table
+# is in the record of run r10), over the endpoints within 20 ps of a miss. Memory inputs and the
+# other register inputs take their worst loss rounded up to half a picosecond: 17.0 and 8.3 ps,
+# ports (7.9 ps) going with the register inputs. The SI pins take the 8 ps aim plus their 90th
+# percentile loss at FF (2.1 ps of 4,954 endpoints), rounded up: their worst loss (14.4 ps) had
+# given 356 SI hold cells in release 1.3, most of them needed at no corner, and the post-route
+# swaps and the hold ECO take the few endpoints that lose more.
 set hold_margin_memory 17.0
 set hold_margin_functional 8.5
-set hold_margin_scan 14.5
+set hold_margin_scan 10.5
 # The functional endpoints are repaired first, with the flops' SI checks switched off; the memory
 # inputs get their larger margin as extra hold uncertainty at the memory clock pins, which stands in
 # for the clock's own. The SI pins follow, with the checks on again, and with the D and SE checks

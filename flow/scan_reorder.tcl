@@ -121,14 +121,15 @@ proc reorder_scan_chains {} {
     incr chain
   }
 
-  # buffers that the new order left without loads
+  # buffers that the new order left without loads; spare buffers have none and are kept
   set removed 0
   set found 1
   while {$found} {
     set found 0
     foreach inst [$block getInsts] {
       set output [$inst findITerm Y]
-      if {$output eq "NULL" || [$inst findITerm A] eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+      if {$output eq "NULL" || [$inst findITerm A] eq "NULL" || ![string match BUF* [[$inst getMaster] getName]] ||
+          [$inst isDoNotTouch]} {
         continue
       }
       set net [$output getNet]

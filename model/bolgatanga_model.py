@@ -61,6 +61,9 @@ WEIGHT_WORDS = 512
 STORE_WORDS = 2048
 MAP_BYTES = 2048
 
+THUMB_MAX_WIDTH = 60
+THUMB_MAX_HEIGHT = 34
+
 # Beats whose memory writes may be cut short by a reset that starts right after them
 RESET_WRITE_WINDOW = 6
 
@@ -225,7 +228,9 @@ class Model:
 
         self.thumbnail_open = False
         self.thumbnail_size = (0, 0)
+        self.thumbnail_good = False
         self.thumbnail_index = 0
+        self.size_error = False
 
         self.frame = None
         self.last_bank = 0
@@ -368,30 +373,38 @@ class Model:
     def _thumb_registers(self):
         return self.registers[THUMB_WIDTH], self.registers[THUMB_HEIGHT]
 
+    @staticmethod
+    def _good_size(width, height):
+        return 1 <= width <= THUMB_MAX_WIDTH and 1 <= height <= THUMB_MAX_HEIGHT
+
     def _thumbnail(self, tdata, first, last):
         if first:
             self._estimate_settled()
             self._end_frame_early()
             self.thumbnail_open = True
             self.thumbnail_size = self._thumb_registers()
+            self.thumbnail_good = self._good_size(*self.thumbnail_size)
             self.thumbnail_index = 0
         elif not self.thumbnail_open:
             return
 
         width, height = self.thumbnail_size
         if self.thumbnail_index < width * height:
+            if self.thumbnail_index >= STORE_WORDS:
+                raise Indeterminate(f"thumbnail beat past the store at size {width}x{height}")
             self.store[self.thumbnail_index] = [tdata >> 26 & 0x1FFF, tdata >> 13 & 0x1FFF, tdata & 0x1FFF]
             self.store_known[self.thumbnail_index] = True
         self.thumbnail_index += 1
 
+        # A thumbnail of a bad size closes without an estimate and leaves every bank as it was
         if last:
             self.thumbnail_open = False
-            self._start_estimate()
+            self.size_error = not self.thumbnail_good
+            if self.thumbnail_good:
+                self._start_estimate()
 
     def _start_estimate(self):
         width, height = self.thumbnail_size
-        if not 1 <= width <= 60 or not 1 <= height <= 34:
-            raise Indeterminate(f"thumbnail size {width}x{height} out of range")
         if self.thumbnail_index < width * height:
             raise Indeterminate("thumbnail shorter than its size reads stale store contents")
         if not self.store_known[:width * height].all():
@@ -469,6 +482,7 @@ class Model:
                 | int(self.valid[1]) << 3
                 | self.last_bank << 4
                 | self.next_bank << 5
+                | int(self.size_error) << 6
             )
         if index == PIXEL_ERRORS:
             return self.pixel_errors

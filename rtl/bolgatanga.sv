@@ -89,7 +89,7 @@ module bolgatanga
 
   logic        pixel_error;
   logic [1:0]  frame_error;
-  logic [5:0]  status_flags;
+  logic [6:0]  status_flags;
 
   logic        status_valid;
   logic [63:0] status_data;
@@ -132,6 +132,7 @@ module bolgatanga
 
   // estimator
   logic        estimate_done;
+  logic        thumb_good;
   logic [5:0]  estimate_width;
   logic [5:0]  estimate_height;
   logic        target_bank;
@@ -158,6 +159,7 @@ module bolgatanga
     .weight_addr    (weight_addr),
     .weight_wdata   (weight_wdata),
     .estimate_busy  (estimate_busy),
+    .thumb_good     (thumb_good),
     .estimate_done  (estimate_done),
     .estimate_width (estimate_width),
     .estimate_height(estimate_height),
@@ -189,6 +191,7 @@ module bolgatanga
     .frame_width    (frame_width),
     .frame_height   (frame_height),
     .estimate_done  (estimate_done),
+    .thumb_good     (thumb_good),
     .target_bank    (target_bank),
     .frame_last_line(frame_last_line),
     .next_set_busy  (next_set_busy),

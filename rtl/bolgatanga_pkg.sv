@@ -44,4 +44,8 @@ package bolgatanga_pkg;
   localparam logic [23:0] PHASE_Y_RESET = 24'hff8204;
   localparam logic [12:0] LAYER_SHIFT_RESET = {5'd8, 3'd0, 5'd7};
 
+  // largest thumbnail that gets an estimate
+  localparam logic [5:0] THUMB_MAX_WIDTH = 6'd60;
+  localparam logic [5:0] THUMB_MAX_HEIGHT = 6'd34;
+
 endpackage

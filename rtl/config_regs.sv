@@ -32,7 +32,7 @@ module config_regs
 
   input  logic        pixel_error,
   input  logic [1:0]  frame_error,
-  input  logic [5:0]  status_flags,
+  input  logic [6:0]  status_flags,
 
   output logic        status_full,
   output logic        status_valid,
@@ -173,7 +173,7 @@ module config_regs
   always_comb begin
     case (index)
       REG_ID: read_value = ID_VALUE;
-      REG_STATUS: read_value = {26'd0, status_flags};
+      REG_STATUS: read_value = {25'd0, status_flags};
       REG_PIXEL_ERRORS: read_value = {16'd0, pixel_errors};
       REG_FRAME_ERRORS: read_value = {16'd0, frame_errors};
       REG_FRAME_WIDTH: read_value = {19'd0, frame_width};

@@ -29,6 +29,7 @@ module curve_estimator
   input  logic [63:0]     weight_wdata,
 
   output logic            estimate_busy,
+  output logic            thumb_good,
   output logic            estimate_done,
   output logic [5:0]      estimate_width,
   output logic [5:0]      estimate_height,
@@ -43,6 +44,8 @@ module curve_estimator
   logic        capture_write;
   logic [10:0] capture_address;
   logic        close;
+  logic        good_size;
+  logic        good_close;
 
   thumbnail_capture u_capture (
     .clk          (clk),
@@ -56,6 +59,7 @@ module curve_estimator
     .write        (capture_write),
     .write_address(capture_address),
     .close        (close),
+    .good_size    (good_size),
     .width        (estimate_width),
     .height       (estimate_height)
   );
@@ -71,9 +75,9 @@ module curve_estimator
       param_bank <= 1'b0;
       estimate_done <= 1'b0;
     end else begin
-      start <= close;
+      start <= good_close;
       estimate_done <= param_valid && param_last;
-      if (close) begin
+      if (good_close) begin
         running <= 1'b1;
         param_bank <= target_bank;
       end else if (estimate_done) begin
@@ -82,7 +86,11 @@ module curve_estimator
     end
   end
 
+  // A thumbnail of a bad size closes without an estimate. The input hold still sees every close,
+  // so a bad close may hold the next beat for one cycle.
+  assign good_close = close && good_size;
   assign estimate_busy = running || close;
+  assign thumb_good = good_size;
 
   // scheduler
   logic        weight_read;

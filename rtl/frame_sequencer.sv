@@ -19,13 +19,14 @@ module frame_sequencer
   input  logic [11:0] frame_height,
 
   input  logic        estimate_done,
+  input  logic        thumb_good,
 
   output logic        target_bank,
   output logic        frame_last_line,
   output logic        next_set_busy,
   output logic        pixel_error,
   output logic [1:0]  frame_error,
-  output logic [5:0]  status_flags,
+  output logic [6:0]  status_flags,
 
   output logic        map_bank,
   output logic        map_beat,
@@ -50,6 +51,7 @@ module frame_sequencer
   logic        thumb_open;
   logic        estimate_running;
   logic        estimate_bank;
+  logic        size_error;
 
   // beat decode
   logic pixel_beat;
@@ -57,12 +59,14 @@ module frame_sequencer
   logic frame_start;
   logic thumb_start;
   logic thumb_close;
+  logic good_close;
 
   assign pixel_beat = in_valid && (in_kind == KIND_PIXEL);
   assign thumb_beat = in_valid && (in_kind == KIND_THUMB);
   assign frame_start = pixel_beat && in_first;
   assign thumb_start = thumb_beat && in_first;
   assign thumb_close = thumb_beat && in_last && (thumb_open || in_first);
+  assign good_close = thumb_close && thumb_good;
 
   // position of the stage-0 beat in its frame
   logic        in_frame;
@@ -155,6 +159,7 @@ module frame_sequencer
       thumb_open <= 1'b0;
       estimate_running <= 1'b0;
       estimate_bank <= 1'b0;
+      size_error <= 1'b0;
     end else begin
       if (frame_start) begin
         active_bank <= next_bank;
@@ -172,12 +177,17 @@ module frame_sequencer
         estimate_running <= 1'b0;
         bank_valid[estimate_bank] <= 1'b1;
       end
-      // a close starts the next estimate into the bank that the next frame does not use
-      if (thumb_close) begin
+      // a close of a good size starts the next estimate into the bank that the next frame does
+      // not use; a bad size leaves every bank as it was
+      if (good_close) begin
         estimate_running <= 1'b1;
         estimate_bank <= ~next_bank;
         closed_bank <= ~next_bank;
         bank_valid[~next_bank] <= 1'b0;
+      end
+
+      if (thumb_close) begin
+        size_error <= !thumb_good;
       end
     end
   end
@@ -213,7 +223,7 @@ module frame_sequencer
   // a frame start can end the active frame and find its own set busy in the same beat
   assign frame_error = 2'(early_end) + 2'(set_busy);
 
-  assign status_flags = {next_bank, active_bank, bank_valid, frame_active, estimate_running};
+  assign status_flags = {size_error, next_bank, active_bank, bank_valid, frame_active, estimate_running};
 
   // strobes to the upsampler
   assign map_bank = next_bank;

@@ -13,6 +13,7 @@ module thumbnail_capture
   output logic        write,
   output logic [10:0] write_address,
   output logic        close,
+  output logic        good_size,
   output logic [5:0]  width,
   output logic [5:0]  height
 );
@@ -34,6 +35,11 @@ module thumbnail_capture
 
   logic        frame_start;
 
+  // size check: the verdict is taken from the live size at the first beat and kept, so that a
+  // one-beat thumbnail is judged by its own size and not by the one latched before it
+  logic        first_good;
+  logic        kept_good;
+
   assign accepted = in_valid && (in_kind == KIND_THUMB) && (in_first || open);
 
   // a frame's first beat drops an open thumbnail, so it gets no estimate
@@ -47,10 +53,14 @@ module thumbnail_capture
   assign write = accepted && in_range;
   assign write_address = in_first ? 11'd0 : count;
   assign close = accepted && in_last;
+  assign first_good = (thumb_width != 6'd0) && (thumb_width <= THUMB_MAX_WIDTH)
+                   && (thumb_height != 6'd0) && (thumb_height <= THUMB_MAX_HEIGHT);
+  assign good_size = in_first ? first_good : kept_good;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       open <= 1'b0;
+      kept_good <= 1'b0;
       width <= '0;
       height <= '0;
       last_column <= '0;
@@ -62,6 +72,7 @@ module thumbnail_capture
     end else if (accepted) begin
       open <= !in_last;
       if (in_first) begin
+        kept_good <= first_good;
         width <= thumb_width;
         height <= thumb_height;
         last_column <= thumb_width - 6'd1;

@@ -1,21 +1,25 @@
-# Hold buffers of a routed bolgatanga database: where they sit and at which corner they are needed
+# Hold cells and hold buffers of a bolgatanga database by endpoint class, and their worth at one corner
 #
-#   HB_DB=build/final/bolgatanga.odb HB_SPEF=build/eco/after.spef HB_CORNER=FF \
-#     HB_OUT=build/hold_buffers/FF.tsv openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
-#   HB_DB=build/cts/bolgatanga.odb HB_NAMES_ONLY=1 HB_OUT=build/hold_buffers/cts_names.txt ...
+#   HB_DB=build/cts/bolgatanga.odb HB_CORNER=TT HB_OUT=build/hold_buffers/cts.tsv \
+#     openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
+#   HB_DB=build/final/bolgatanga.odb HB_SPEF=build/eco/after.spef HB_CORNER=FF HB_OUT=build/hold_buffers/FF.tsv ...
 #
-# A hold buffer is an instance that timing repair named hold<N> or that the hold ECO stage named
-# hold_eco_<N>. With HB_NAMES_ONLY the session only lists those names, so that the buffers of the
-# clock-tree stage can be told from those added later.
+# Hold cells and hold buffers are the instances that timing repair names hold<N> and the hold ECO
+# stage hold_eco_<N>, whatever their master. Their class is the kind of endpoint that the output
+# reaches (memory, scan_si, data, port, clock_gate, or mixed), in mode func with scan_en released.
 #
-# Otherwise the session times the database at one corner, as sign-off does (SPEF read before and
-# after the SDC), in mode func with scan_en released. For each hold buffer it writes:
-#   buffer  NAME  MASTER  CLASS  ENDPOINTS  NEEDED
-# CLASS is the kind of endpoint that the buffer's output reaches (memory, scan_si, data, port, clock
-# gate, or mixed), from its fan-out. NEEDED is 1 when some endpoint whose worst hold path runs
-# through the buffer would miss hold at this corner without the delay of the hold buffers on that
-# path, 0 when none would, and - when the buffer lies on no endpoint's worst hold path. This is an
-# estimate: taking the buffers out would also change loads and wires, which it does not model.
+# With HB_SPEF the session also times the database on extracted RC, as sign-off does, and gives for
+# each cell the hold slack of the worst path through its output and the cell's own delay on that
+# path, for a rising and a falling output. Slack less delay estimates the endpoint's slack with the
+# cell taken out: the cell's derated delay is taken off every path through it, while the change of
+# load, slew and wire that a removal brings is not modelled, and neither is removing several cells
+# of one chain together.
+#
+# HB_OUT has a head line, one line a cell and an end line with the count:
+#   database  DB  CORNER
+#   cell  NAME  MASTER  CLASS  ENDPOINTS  [SLACK_RISE  DELAY_RISE  SLACK_FALL  DELAY_FALL]
+#   end  COUNT
+# A transition that no hold path takes through the cell reads '-'.
 
 set script_dir [file dirname [info script]]
 set flow_dir [file normalize $script_dir/../flow]
@@ -23,115 +27,109 @@ source $flow_dir/config.tcl
 source $flow_dir/platform.tcl
 set_thread_count $thread_count
 
-proc is_hold_buffer {name} {
-  return [expr {[regexp {^hold[0-9]+$} $name] || [regexp {^hold_eco_[0-9]+} $name]}]
+foreach name {HB_DB HB_CORNER HB_OUT} {
+  if {![info exists ::env($name)]} {
+    utl::error FLW 120 "$name is not set"
+  }
 }
-
+set db $::env(HB_DB)
+set corner $::env(HB_CORNER)
 set out $::env(HB_OUT)
+set spef [expr {[info exists ::env(HB_SPEF)] ? $::env(HB_SPEF) : ""}]
+if {[lsearch {SS TT FF} $corner] < 0} {
+  utl::error FLW 121 "corner $corner is not known"
+}
+foreach file [concat $db $spef] {
+  if {![file isfile $file]} {
+    utl::error FLW 122 "$file does not exist"
+  }
+}
 file mkdir [file dirname $out]
 
-if {[info exists ::env(HB_NAMES_ONLY)] && $::env(HB_NAMES_ONLY)} {
-  read_db $::env(HB_DB)
-  set handle [open $out.new w]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[is_hold_buffer [$inst getName]]} {
-      puts $handle [$inst getName]
-    }
-  }
-  close $handle
-  file rename -force $out.new $out
-  exit
-}
-
-set corner $::env(HB_CORNER)
+# design
 source $platform_dir/liberty_suppressions.tcl
 foreach lib [concat [corner_libs $corner] $macro_libs] {
   read_liberty $lib
 }
-read_db $::env(HB_DB)
-read_spef $::env(HB_SPEF)
+read_db $db
+# The SPEF goes before the SDC, since the port delays take their reference from the clock arrivals
+# found when the SDC is read, and again after it for the loads that the SDC sets.
+if {$spef ne ""} {
+  read_spef $spef
+}
 set ::clock_tree_built 1
 set ::env(BOLGATANGA_MODE) func
 read_sdc $flow_dir/bolgatanga.sdc
-read_spef $::env(HB_SPEF)
+if {$spef ne ""} {
+  read_spef $spef
+}
 unset_case_analysis [get_ports scan_en]
 
-set block [ord::get_db_block]
-set buffers {}
-foreach inst [$block getInsts] {
-  if {[is_hold_buffer [$inst getName]]} {
-    dict set buffers [$inst getName] [[$inst getMaster] getName]
+# hold cells
+set cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[regexp {^hold[0-9]+$} $name] || [regexp {^hold_eco_[0-9]+$} $name]} {
+    dict set cells $name [[$inst getMaster] getName]
   }
 }
-if {![dict size $buffers]} {
-  utl::error FLW 120 "no hold buffer in $::env(HB_DB)"
-}
 
-# endpoint class of a pin that a buffer reaches
 proc pin_class {pin} {
   if {[$pin is_top_level_port]} {
     return port
   }
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  set master [$inst getMaster]
-  set port [get_property $pin lib_pin_name]
+  set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
   if {[$master isBlock]} {
     return memory
   }
   if {[string match ICG* [$master getName]]} {
     return clock_gate
   }
-  if {$port eq "SI"} {
+  if {[get_property $pin lib_pin_name] eq "SI"} {
     return scan_si
   }
   return data
 }
 
-# NEEDED: on every endpoint's worst hold path, the delay of the hold buffers along it
-set needed {}
-set endpoints_seen 0
-foreach path [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1 \
-    -slack_max 1e6] {
-  incr endpoints_seen
-  set slack [get_property $path slack]
+# Worst hold path through the output, and the cell's delay on it, for one output transition.
+# The delay is read off the path, so it carries the SDC's early derate.
+proc worst_through {name transition} {
+  set paths [find_timing_paths -path_delay min -${transition}_through [get_pins $name/Y] \
+    -group_path_count 1 -endpoint_path_count 1 -slack_max 1e6]
+  if {![llength $paths]} {
+    return {- -}
+  }
+  set path [lindex $paths 0]
   set previous ""
-  set buffer_delay 0.0
-  set on_path {}
   foreach point [get_property $path points] {
-    set pin [get_property $point pin]
     set arrival [get_property $point arrival]
-    if {$previous ne "" && ![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
-      set name [get_name [$pin instance]]
-      if {[dict exists $buffers $name]} {
-        set buffer_delay [expr {$buffer_delay + $arrival - $previous}]
-        lappend on_path $name
-      }
+    if {[get_full_name [get_property $point pin]] eq "$name/Y"} {
+      return [list [format %.2f [get_property $path slack]] [format %.2f [expr {$arrival - $previous}]]]
     }
     set previous $arrival
   }
-  set miss [expr {$slack - $buffer_delay < 0.0 ? 1 : 0}]
-  foreach name $on_path {
-    if {![dict exists $needed $name] || $miss} {
-      dict set needed $name $miss
-    }
-  }
+  utl::error FLW 123 "$name/Y is not on the path found through it"
 }
 
+# one line a cell
 set handle [open $out.new w]
-puts $handle "corner\t$corner\t$endpoints_seen"
-dict for {name master} $buffers {
-  set output [get_pins $name/Y]
+puts $handle "database\t$db\t$corner"
+dict for {name master} $cells {
   set classes {}
   set count 0
-  foreach pin [get_fanout -from $output -endpoints_only -flat] {
+  foreach pin [get_fanout -from [get_pins $name/Y] -endpoints_only -flat] {
     dict set classes [pin_class $pin] 1
     incr count
   }
   set class [expr {[dict size $classes] == 1 ? [lindex [dict keys $classes] 0] : \
     ([dict size $classes] ? "mixed" : "none")}]
-  set need [expr {[dict exists $needed $name] ? [dict get $needed $name] : "-"}]
-  puts $handle "buffer\t$name\t$master\t$class\t$count\t$need"
+  set fields [list cell $name $master $class $count]
+  if {$spef ne ""} {
+    lappend fields {*}[worst_through $name rise] {*}[worst_through $name fall]
+  }
+  puts $handle [join $fields \t]
 }
+puts $handle "end\t[dict size $cells]"
 close $handle
 file rename -force $out.new $out
-utl::info FLW 121 "$corner: [dict size $buffers] hold buffers, $endpoints_seen endpoints timed"
+utl::info FLW 124 "$corner: [dict size $cells] hold cells and buffers in $db"

@@ -28,8 +28,18 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_2048x39"
 
-# The base is not a deliverable in release 1.3: views/980 holds the functional revision's views, and
-# the base's own are compared with release 1.2's hand-off by make check-base-identity.
+# The small hand-off views are kept in views/980 (make commit-views) and must equal the rebuilt ones.
+[[rebuilt]]
+committed = "views/980/bolgatanga.lef"
+built = "build/views/980/bolgatanga.lef"
+
+[[rebuilt]]
+committed = "views/980/bolgatanga_*.lib"
+built = "build/views/980/bolgatanga_*.lib"
+
+[[rebuilt]]
+committed = "views/980/bolgatanga_*.sdc"
+built = "build/views/980/bolgatanga_*.sdc"
 
 # Faults of the project's own checks, each planted in a copy of the build. The build folder is
 # far over 3 GB, so every built file over 1 MB that a fault reads is listed under needs.
@@ -68,3 +78,20 @@ patch = "tests/faults/long_pixel_path.patch"
 build = "make cases"
 command = "make check-latency"
 says = "check-latency: FAIL, CURVE_ITERATIONS 6, latency 3*6+2 = 20 cycles (limit 18)"
+
+# A spare flop moved behind a clock gate: the clock check wants every spare flop on the ungated
+# branch.
+[[fault]]
+name = "gated_spare_flop"
+build = "openroad -no_init -no_splash -exit tests/faults/gated_spare_flop.tcl"
+command = "make check-clock CLOCK_DB=build/final/bolgatanga.odb CLOCK_NEW_SINKS=build/checks/spare_flops.txt"
+says = "clock new sinks: FAIL"
+needs = ["build/final/bolgatanga.odb", "build/checks/spare_flops.txt", "build/place/spares.txt"]
+
+# One spare gate removed from the final database
+[[fault]]
+name = "removed_spare"
+build = "env FAULT_IN=build/final/bolgatanga.odb FAULT_OUT=build/final/bolgatanga.odb openroad -no_init -no_splash -exit tests/faults/remove_spare.tcl"
+command = "make check-spares SPARES_DB=build/final/bolgatanga.odb"
+says = "spare_g00_nand2_0 is listed as NAND2x1_ASAP7_75t_L but is not in the database"
+needs = ["build/final/bolgatanga.odb", "build/place/spares.txt"]

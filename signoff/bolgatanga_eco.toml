@@ -1,13 +1,13 @@
-# The 940 ps ECO revision: the base's limits, mode func at 940 ps, and the 980 ps functional
-# revision's final database and netlist frozen (make signoff-eco).
+# The 940 ps ECO revision: the base's limits, mode func at 940 ps, and the base's final database and
+# netlist frozen (make signoff-eco).
 include = ["signoff/bolgatanga.limits.toml", "signoff/bolgatanga.power.toml"]
 name = "bolgatanga_eco"
-design = "eco/fix/design.json"
+design = "design.json"
 
-# files.synth is the netlist at freeze, the functional revision's final netlist, so that equiv
-# proves each round against it and rtl against the patched RTL.
+# files.synth is the netlist at freeze, the base's final netlist, so that equiv proves each round
+# against it.
 [files]
-synth = "build/fix/final/bolgatanga.v"
+synth = "build/final/bolgatanga.v"
 odb = "build/eco940/final/bolgatanga.odb"
 gds = "build/eco940/final/bolgatanga.gds"
 
@@ -34,9 +34,9 @@ name = "fakeram_256x64"
 name = "fakeram7_2048x39"
 
 [frozen]
-start = "build/fix/final/bolgatanga.odb"
+start = "build/final/bolgatanga.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "timing ECO of the signed-off 980 ps functional revision: cells may be resized, swapped, buffered or moved"
+reason = "timing ECO of the signed-off 980 ps base: cells may be resized, swapped, buffered or moved, spare cells aside"
 
 # the revision's period
 [[goal]]
@@ -73,7 +73,7 @@ name = "moved_macro"
 build = "env FAULT_IN=build/eco940/final/bolgatanga.odb FAULT_OUT=build/eco940/final/bolgatanga.odb openroad -no_init -no_splash -exit tests/faults/move_macro.tcl"
 command = "make check-frozen-macros"
 says = "check-frozen-macros: FAIL, 1 differences from the base"
-needs = ["build/fix/final/bolgatanga.odb", "build/eco940/final/bolgatanga.odb"]
+needs = ["build/final/bolgatanga.odb", "build/eco940/final/bolgatanga.odb"]
 
 # 3,100 more cells swapped to RVT in the revision's final database, over the budget of 2,830 whatever
 # the rounds have touched
@@ -82,4 +82,4 @@ name = "touched_cells"
 build = "env FAULT_IN=build/eco940/final/bolgatanga.odb FAULT_OUT=build/eco940/final/bolgatanga.odb openroad -no_init -no_splash -exit tests/faults/touch_cells.tcl"
 command = "make check-eco-budget"
 says = "cells touched, over the budget of 2830"
-needs = ["build/fix/final/bolgatanga.odb", "build/eco940/final/bolgatanga.odb"]
+needs = ["build/final/bolgatanga.odb", "build/eco940/final/bolgatanga.odb"]

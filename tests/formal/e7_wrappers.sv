@@ -1,9 +1,9 @@
-// Miters of the memory wrappers against control mutants 96 and 104
+// Miters of the memory wrappers against control mutants 97 and 105 (96 and 104 in release 1.2)
 
-// Mutant 96 drops we_q from read_q, so a write loads rdata three cycles later. We prove that
+// Mutant 97 drops we_q from read_q, so a write loads rdata three cycles later. We prove that
 // rdata still agrees in the cycle in which a read returns, which is the only cycle in which a
 // consumer takes it.
-module e7_mutant96 (
+module e7_mutant97 (
   input logic        clk,
   input logic        rst,
   input logic        ce,
@@ -22,7 +22,7 @@ module e7_mutant96 (
     .rdata()
   );
 
-  sram_256x64_mutant96 mutant (
+  sram_256x64_mutant97 mutant (
     .clk  (clk),
     .rst  (rst),
     .ce   (ce),
@@ -104,9 +104,9 @@ module e7_mutant96 (
 
 endmodule
 
-// Mutant 104 lets the thumbnail store's ce_q load ce during reset. With every reset at least
+// Mutant 105 lets the thumbnail store's ce_q load ce during reset. With every reset at least
 // two cycles long and ce at 0 from its second cycle on, rdata never differs.
-module e7_mutant104 (
+module e7_mutant105 (
   input logic        clk,
   input logic        rst,
   input logic        ce,
@@ -125,7 +125,7 @@ module e7_mutant104 (
     .rdata()
   );
 
-  sram_2048x39_mutant104 mutant (
+  sram_2048x39_mutant105 mutant (
     .clk  (clk),
     .rst  (rst),
     .ce   (ce),

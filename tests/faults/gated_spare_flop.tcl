@@ -1,12 +1,12 @@
-# Deliberate test fault: the first flop that the functional patch adds is clocked from the output
-# of the upsampler's frame gate instead of its ungated leaf.
-#   openroad -no_init -no_splash -exit tests/faults/gated_new_sink.tcl
+# Deliberate test fault: the first spare flop is clocked from the output of the upsampler's frame
+# gate instead of its ungated leaf.
+#   openroad -no_init -no_splash -exit tests/faults/gated_spare_flop.tcl
 
-set database build/fix/final/bolgatanga.odb
+set database build/final/bolgatanga.odb
 read_db $database
 set block [ord::get_db_block]
 
-set handle [open build/fix/eco/new_sinks.txt]
+set handle [open build/checks/spare_flops.txt]
 set flop_name [lindex [split [string trim [read $handle]] \n] 0]
 close $handle
 set flop [$block findInst $flop_name]
