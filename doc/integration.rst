@@ -209,6 +209,26 @@ counter            counts                                           usual cause
 Pixels outside a frame, past the width or in a frame without valid maps pass
 with ``a = 0``, that is unchanged.
 
+Spare cells
+-----------
+
+From release 1.4 each hand-off package carries ``layout/spares.txt``, the
+spare list of its final database, written by ``scripts/spare_list.tcl``: one
+line per spare or tie cell with its name, master, group, legalized origin in
+um, orientation and role, and for a tie cell the net that it drives. A
+metal-only fix picks the group nearest the logic that it changes, takes the
+gates it needs from that group, disconnects their inputs from the group's
+tie nets and wires them into the fix. Spare flops are already clocked from
+the ungated branch and stitched into a chain, so a fix that uses one moves
+only its D pin from the tie net, and scan still shifts through it. New loads
+on a critical net are best driven through a spare buffer. After the fix the
+changed nets are routed again incrementally and the revision is signed off
+again with a ``[frozen]`` table that keeps ``base_layers``.
+
+Decap cells are not placed. The kit gives them no Liberty and no tool here
+analyses dynamic drop, so their effect could not be measured, and the free
+sites are kept for later ECOs.
+
 Hand-off
 --------
 

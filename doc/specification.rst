@@ -787,6 +787,64 @@ Placement
   worst points of the drop at sign-off. If the drop at the 940 ps power
   comes near 3%, spreading that band is the first thing to try.
 
+Spare cells
+  From release 1.4 the placement holds spare cells, so that a change after the
+  base layers are made can be a metal-only ECO with cells that are already
+  placed and powered. Spares are grouped. Each group holds what a small fix
+  needs:
+
+  ============ ========================= =====
+  function     master                    cells
+  ============ ========================= =====
+  NAND2        ``NAND2x1_ASAP7_75t_L``   3
+  NOR2         ``NOR2x1_ASAP7_75t_L``    3
+  inverter     ``INVx1_ASAP7_75t_L``     3
+  XOR2         ``XOR2x2_ASAP7_75t_L``    1
+  AOI22        ``AOI22x1_ASAP7_75t_L``   1
+  OAI22        ``OAI22x1_ASAP7_75t_L``   1
+  buffer       ``BUFx2_ASAP7_75t_L``     2
+  scan flop    ``SDFHx1_ASAP7_75t_L``    2
+  ============ ========================= =====
+
+  All are LVT masters that the flow already uses. The group's 27 gate inputs
+  and the two flops' D pins are tied low through four ``TIELOx1_ASAP7_75t_L``
+  cells shared within the group, at most 8 loads each (the kit's fanout limit).
+  Tie cells are not counted as spares. Gates, tie cells and tie nets carry
+  ``dont_touch``, and gate outputs are left unconnected. The spare flops carry
+  no ``dont_touch``, since it stops the tree builder. Their clock pins are put
+  on ``clk``'s ungated net before the tree is built, so each is a sink of the
+  ungated branch and a fix that uses one never touches a clock wire. SE is on
+  ``scan_en``, and SI and QN are in the chains like every other flop, reordered
+  by leaf after the tree, so full scan holds before and after a fix that uses
+  one. Their QN-to-SI hops get ordinary hold repair. No repair, hold swap, hold
+  ECO or timing ECO round may resize, swap or remove a spare.
+
+  Names are ``spare_gNN_<function>_<n>`` for spares and ``spare_gNN_tie_<n>``
+  for their tie cells, with ``NN`` the group number, counted row by row from the
+  southwest.
+
+  Count and pitch. The spares, tie cells aside, must be 0.8% to 1.5% of the
+  placed standard cells, and every register and logic cell must lie within
+  30 um (Manhattan) of a group, a group's location being the mean of its cells'
+  centres. With about 71,000 placed cells the band allows 36 to 66 groups. On
+  an open square grid of pitch *p* the farthest point is *p/2 + p/2 = p* from a
+  grid point, so a pitch of 25 um leaves 5 um of the 30 um for the group's own
+  spread and for cells that legalization and later repair move. The standard-
+  cell rows cover 24,950 um2, which would take 40 groups on an open grid, but
+  the macros cut the rows into channels 8 to 20 um wide, and most grid points
+  in those channels fall on a macro. The groups are therefore placed in three
+  steps after global placement, with the rows found by query so that no group
+  lies under a macro or its halo:
+
+  1. every point of a 25 um grid over the core whose group box (4 x 1.6 um)
+     lies on rows within 2.5 um of it;
+  2. one group at a time at the farthest cell, on the spot within 25 um of it
+     that brings the most uncovered cells within 25 um, until every register
+     and logic cell is within 25 um of a group;
+  3. the same for the control units, whose small fixes are the most likely
+     (parser, sequencer, configuration registers and estimator control),
+     within 20 um.
+
 Clock tree
   ``clk`` enters at the southwest corner, and the tree builder balances all
   register and memory clock pins from it. The builder places its root buffer
@@ -907,21 +965,23 @@ Functional ECO of release 1.3
   moved no start cell.
 
 ECO revision
-  After netlist freeze the 980 ps database is signed off. In release 1.3 the
-  ECO starts from the 980 ps functional revision, which carries the size
-  check, and not from the base. It is taken to
+  After netlist freeze the 980 ps database is signed off. From release 1.4
+  the ECO starts from the base's final database, which carries the size
+  check. It is taken to
   940 ps in rounds on the routed database by resizing, Vt swaps, buffering
   and moves, with at most 4% of instances touched in total. Logic function,
-  flops, macro placement, pins, outline and the clock tree stay frozen. Each
+  flops, macro placement, pins, outline and the clock tree stay frozen, and
+  no round swaps, resizes or removes a spare cell. Each
   round is proved equivalent to the frozen netlist, signed off with its own
   configuration (same limits, a frozen table and a period goal of at most
   0.94 ns), and logged in the runs table with WNS, TNS and instances changed.
 
-  The 4% counts against the functional revision's placed standard cells,
-  fillers, taps and end caps aside: 70,768 in run r12, so at most
-  2,830 cells may be added, removed, resized or moved in all rounds
-  together. An added cell and a changed cell count alike. The frozen netlist
-  is the functional revision's final netlist. Round 0 is that revision's
+  The 4% counts against the base's placed standard cells, spares included
+  and fillers, taps and end caps aside. The budget, its goal and the budget
+  check's fault are set from the count of the release run's base. In
+  release 1.3 it was 2,830 of the functional revision's 70,768 cells (run
+  r12). An added cell and a changed cell count alike. The frozen netlist
+  is the base's final netlist. Round 0 is the base's
   final database timed at 940 ps with no
   change, and its hold WNS at each corner, with ``scan_en`` held and
   released, is the floor that every later round keeps.

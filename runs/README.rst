@@ -229,6 +229,18 @@ revision are in `eco.rst <eco.rst>`_.
      - 56.2% used
      - 65,235 patched synthesis; 70,768 placed
      - `r13_clean_release.rst <r13_clean_release.rst>`_
+   * - r14
+     - d06d871, less the spare flops' ``dont_touch``
+     - release 1.4 base with spare cells, working run to the final database
+       and GDS; trial sign-off
+     - +25.7 (SS, flow's hold ECO stage)
+     - 0
+     - +8.3 FF, +17.0 TT, +28.7 SS (flow, ``scan_en`` released)
+     - 0
+     - 0 router
+     - 
+     - 65,250 synthesis; 71,570 placed, 896 spares, 224 spare ties
+     - `r14_spare_base_trial.rst <r14_spare_base_trial.rst>`_
 
 Cell counts at each ``CURVE_ITERATIONS`` value, from synthesis of the RTL of
 commit 3a2ddb6 with only the package constant changed:

@@ -43,8 +43,10 @@ reason = "timing ECO of the signed-off 980 ps base: cells may be resized, swappe
 figure = "period_ns"
 max = 0.94
 
-# At most 4% of the functional revision's 70,768 placed standard cells (fillers, taps and end caps
-# aside; counted by make check-eco-budget in run r12) may be added, removed, resized or moved.
+# At most 4% of the base's placed standard cells, spares included (fillers, taps and end caps aside;
+# counted by make check-eco-budget) may be added, removed, resized or moved. The figure is still
+# release 1.3's (4% of its functional revision's 70,768 cells in run r12) until the release 1.4
+# base is signed off.
 [[goal]]
 figure = "eco_touched"
 value = "cells_added + cells_removed + cells_resized + cells_moved"

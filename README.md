@@ -4,10 +4,12 @@ Bolgatanga-LLE is the neural low-light enhancement engine of a camera ISP. A
 seven-layer INT8 network estimates a curve parameter per color from a 60x34
 thumbnail of each frame, and the full frame then goes through a bilinear
 upsampler and a curve pipeline at two pixels per cycle with a fixed latency.
-It is one flat block on ASAP7 with 15 fakeram SRAMs. Release 1.3 delivers a
-980 ps revision that carries a thumbnail size check, made by a functional
-ECO on the signed-off layout of release 1.2, and a 940 ps revision made from
-it by timing ECO on the routed database.
+It is one flat block on ASAP7 with 15 fakeram SRAMs. The signed-off release
+is 1.3 (commit 6bfe41a): a 980 ps revision that carries a thumbnail size
+check, made by a functional ECO on the signed-off layout of release 1.2, and
+a 940 ps revision made from it by timing ECO on the routed database. The
+head of `main` is release 1.4 in progress, the next stepping's base, with the
+size check in its RTL and spare cells in its placement. It is not signed off.
 
 <img src="runs/images/routed_small.png" alt="routed layout" width="240">
 
@@ -17,6 +19,66 @@ findings and the tests that cover them in `doc/design_review.rst`. Runs are
 recorded in `runs/`, the ECO rounds in `runs/eco.rst`.
 
 ## Status
+
+### Release 1.4 (in progress, not signed off)
+
+The head of `main` rebuilds the base as for a new stepping. The RTL, model
+and case generator hold the size check (release 1.3's patches), so the
+base's own bench runs the `size` case and the functional revision, its
+configuration, `eco/fix/` and the base identity check are gone. The base is
+the 980 ps deliverable again (`signoff/bolgatanga.toml`) and the 940 ps
+revision starts from its final database (`signoff/bolgatanga_eco.toml`).
+Spare cells are created after global placement (`flow/spares.tcl`, the
+specification's section Spare cells) and checked by `make check-spares`.
+The SI hold margin at global route is 10.5 ps, the 8 ps aim plus the 90th
+percentile of the SI class's loss in run r09 (2.1 ps at FF), in place of the
+worst loss (14.4 ps).
+
+Run r14 (`runs/r14_spare_base_trial.rst`) is the working run of the flow at
+commit d06d871 less two later fixes. Its figures are a trial, not a
+release:
+
+| figure | target | run r14 | state |
+|---|---|---|---|
+| spares, ties aside | 0.8% to 1.5% of placed standard cells | 896 in 56 groups, 1.25% of 71,570; 224 tie cells | met |
+| distance to a group | at most 30 um from every register and logic cell | 25.6 um at most; 50th/90th/99th percentiles 11.4/18.2/22.8 um | met |
+| spare inputs, outputs, clock, chains | tied, unloaded, ungated branch, on a chain | all 1,624 data inputs tied, 112 spare flops 9 buffers from `clk` with no gate, every spare flop on a chain | met |
+| spare masters at every stage | as written at placement | 2 spare flops resized to `SDFHx2_ASAP7_75t_R` by placement's `repair_design` | missed; fixed in the flow since |
+| hold cells and hold buffers | at most 2,194 | 1,882 | met, by class not yet reported |
+| setup WNS at SS, flow's own timing | no violation | +25.7 ps after the hold ECO | sign-off not run to the end |
+| hold WNS at FF, flow's own timing | at least +5.7 ps | +8.3 ps | sign-off not run to the end |
+| `equiv` with the spare flops | pass | pass (trial sign-off run, 6 of 6 items) | |
+| sign-off checks of the trial run | pass | 14 checks passed before the session ended; `clocks` failed on clock slew at TT, 75.9 ps at 18 of 7,562 sinks (limit 60 ps) | open |
+
+Open for release 1.4:
+- Clock slew at TT in run r14: 18 sinks of one upsampler leaf at up to
+  75.9 ps against 60 ps. The cause is not yet found.
+- The fixed flow (spare flops under `dont_touch` through placement repair
+  and from the tree on) has not been run. Run r14 showed that without it
+  `repair_design` resizes spare flops.
+- No `--record` run yet, so no sign-off verdict for either revision. The
+  budget of the 940 ps revision (`signoff/bolgatanga_eco.toml`,
+  `eco_touched` and the `touched_cells` fault) still holds release 1.3's
+  2,830 and must be set from the new base's cell count.
+- `views/980` and `views/940` hold release 1.3's views until `make
+  commit-views` runs on the new databases, so `rebuilt` fails until then.
+- Hold cells by class per stage and the cells needed at no corner against
+  +5.7 ps (`make hold-buffers`) have been run only on release 1.3's build
+  (2,194 cells, 1,000 needed at no corner); see run r14's record.
+- The layout pictures with spare groups (`scripts/spare_image.py`), the
+  review rows G1 to G7, the integration notes on spares and the clean
+  release run are still to come.
+
+Releases 1.3 and 1.2 are rebuilt from their release commits, each from a
+clean checkout with an empty build folder:
+
+    git checkout 6bfe41a   # release 1.3
+    make signoff SIGNOFF_FIX_FLAGS=--release SIGNOFF_ECO_FLAGS=--release && make handoff
+
+    git checkout d7b6d7d   # release 1.2
+    make signoff SIGNOFF_FLAGS=--release SIGNOFF_ECO_FLAGS=--release && make handoff
+
+### Release 1.3 (signed off)
 
 Release 1.3 adds a check of the thumbnail size, made as a late functional
 ECO on the signed-off layout of release 1.2. A thumbnail whose size is 0 or
