@@ -817,7 +817,10 @@ Spare cells
   ``scan_en``, and SI and QN are in the chains like every other flop, reordered
   by leaf after the tree, so full scan holds before and after a fix that uses
   one. Their QN-to-SI hops get ordinary hold repair. No repair, hold swap, hold
-  ECO or timing ECO round may resize, swap or remove a spare.
+  ECO or timing ECO round may resize, swap or remove a spare. The post-route
+  hold swaps and the timing ECO rounds skip every spare by name, but the
+  resizer's repairs can still resize a spare flop (two in run r14), and
+  ``make check-spares`` reports it.
 
   Names are ``spare_gNN_<function>_<n>`` for spares and ``spare_gNN_tie_<n>``
   for their tie cells, with ``NN`` the group number, counted row by row from the

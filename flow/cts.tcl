@@ -286,14 +286,6 @@ detailed_placement
 source $flow_dir/scan_reorder.tcl
 reorder_scan_chains
 
-# With the tree built and the chains in their last order, the spare flops take dont_touch for good,
-# so that no later repair resizes them.
-foreach inst [$block getInsts] {
-  if {[string match spare_*_flop_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-
 # clock routing rule
 # The clock gets double spacing but keeps the default width, because M5 and M6 allow only the
 # widths of their width tables (0.024 and 0.12 um on M5), and a double-width wire breaks them.

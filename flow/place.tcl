@@ -30,16 +30,6 @@ proc report_stage {stage} {
   puts [exec cat $out_dir/$stage.slack.rpt]
 }
 
-# Spare flops keep their master: dont_touch holds them through the repairs here, and is taken off
-# again before the database is written, since the tree builder skips a dont_touch sink.
-set spare_flops {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_*_flop_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-    lappend spare_flops $inst
-  }
-}
-
 # electrical repair and legal placement
 # repair_design leaves a net held constant alone, so scan_en is released while it buffers the
 # scan enable tree, and held low again for timing, as in the functional mode.
@@ -101,8 +91,5 @@ puts [exec cat $out_dir/units.rpt]
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
 
-foreach inst $spare_flops {
-  $inst setDoNotTouch 0
-}
 write_db $out_dir/bolgatanga.odb
 write_def $out_dir/bolgatanga.def

@@ -25,10 +25,14 @@ The two count faults are spare flops that placement's ``repair_design``
 resized (``spare_g46_flop_1`` and ``spare_g50_flop_1``, ``SDFHx1_ASAP7_75t_L``
 to ``SDFHx2_ASAP7_75t_R``) while fixing slew on their QN nets, and they
 stay so at the tree, global route and the final database. The spare flops
-carry no ``dont_touch`` because it stops the tree builder. The flow now sets
-it on them for the placement repairs, clears it before the placed database
-is written, and sets it again once the tree is built and the chains are
-reordered. That flow has not yet been run.
+carry no ``dont_touch`` because it stops the tree builder. Setting it on them
+for the placement repairs and clearing it before the tree stopped
+``repair_design`` in CI's placement run::
+
+  [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'spare_g34_flop_1/SE' is dont_touch. Cannot insert a buffer.
+  [ERROR RSZ-3006] Failed to insert buffer before loads for net net7023
+
+so that change was taken out, and the resize is open.
 
 Two faults of the first attempts are fixed in d06d871. ``check_constrained``
 in the global placement session read the tied D pins as unconstrained once

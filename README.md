@@ -35,15 +35,14 @@ percentile of the SI class's loss in run r09 (2.1 ps at FF), in place of the
 worst loss (14.4 ps).
 
 Run r14 (`runs/r14_spare_base_trial.rst`) is the working run of the flow at
-commit d06d871 less two later fixes. Its figures are a trial, not a
-release:
+the head of `main`. Its figures are a trial, not a release:
 
 | figure | target | run r14 | state |
 |---|---|---|---|
 | spares, ties aside | 0.8% to 1.5% of placed standard cells | 896 in 56 groups, 1.25% of 71,570; 224 tie cells | met |
 | distance to a group | at most 30 um from every register and logic cell | 25.6 um at most; 50th/90th/99th percentiles 11.4/18.2/22.8 um | met |
 | spare inputs, outputs, clock, chains | tied, unloaded, ungated branch, on a chain | all 1,624 data inputs tied, 112 spare flops 9 buffers from `clk` with no gate, every spare flop on a chain | met |
-| spare masters at every stage | as written at placement | 2 spare flops resized to `SDFHx2_ASAP7_75t_R` by placement's `repair_design` | missed; fixed in the flow since |
+| spare masters at every stage | as written at placement | 2 spare flops resized to `SDFHx2_ASAP7_75t_R` by placement's `repair_design` | missed |
 | hold cells and hold buffers | at most 2,194 | 1,882 | met, by class not yet reported |
 | setup WNS at SS, flow's own timing | no violation | +25.7 ps after the hold ECO | sign-off not run to the end |
 | hold WNS at FF, flow's own timing | at least +5.7 ps | +8.3 ps | sign-off not run to the end |
@@ -53,9 +52,12 @@ release:
 Open for release 1.4:
 - Clock slew at TT in run r14: 18 sinks of one upsampler leaf at up to
   75.9 ps against 60 ps. The cause is not yet found.
-- The fixed flow (spare flops under `dont_touch` through placement repair
-  and from the tree on) has not been run. Run r14 showed that without it
-  `repair_design` resizes spare flops.
+- Spare flops resized by repair. In run r14 placement's `repair_design`
+  resized two spare flops. Holding them under `dont_touch` through the
+  placement repairs stopped `repair_design` instead (RSZ-3006: it cannot
+  buffer `scan_en` before a `dont_touch` SE pin), so that change was taken
+  out again. The next attempt keeps the flops free and puts back the listed
+  master after each repair, or buffers their QN nets first.
 - No `--record` run yet, so no sign-off verdict for either revision. The
   budget of the 940 ps revision (`signoff/bolgatanga_eco.toml`,
   `eco_touched` and the `touched_cells` fault) still holds release 1.3's
@@ -339,36 +341,29 @@ not committed.
 
 | command | what it does |
 |---|---|
-| `make cases` | regenerates `tests/cases/` from the reference model (the base's eleven cases) |
-| `make bench` | builds the testbench in Verilator and runs the eleven cases on the base's RTL |
-| `make function` | `signoff` checks of the base's sources: lock, design, bench, coverage, mutants |
-| `make fix-sources` | applies the patches in `eco/fix/` to a copy of the RTL, bench, model and generator in `build/fix/src` |
-| `make fix-check-cases` | regenerates every case, `size` included, from the patched generator and compares them with `tests/cases/` |
-| `make fix-bench` | the twelve cases on the patched RTL |
-| `make fix-function` | `signoff` checks of the patched sources (`signoff/bolgatanga_fix.toml`) |
-| `make fix-synth fix-eco fix-final` | the patched synthesis, the functional ECO on the base's final database, and its final database and GDS |
-| `make formal-e7` | k-induction proofs of the wrapper halves of the argument that control mutants 96 and 104 cannot be seen at the ports, with cover runs and one run that must fail |
-| `make check-base-identity` | the base's final files and views against release 1.2's manifest |
-| `make fix-checks` | project checks on the functional revision, with the new clock sinks and the touched-cell count |
-| `make synth floorplan place` | the flow, one saved database per stage |
+| `make cases` | regenerates `tests/cases/` from the reference model (twelve cases, `size` included) |
+| `make bench` | builds the testbench in Verilator and runs the twelve cases on the RTL |
+| `make function` | `signoff` checks of the sources: lock, design, bench, coverage, mutants |
+| `make formal-e7` | k-induction proofs of the wrapper halves of the argument that control mutants 97 and 105 cannot be seen at the ports, with cover runs and one run that must fail |
+| `make synth floorplan place` | the flow, one saved database per stage; global placement creates the spare groups and writes `build/place/spares.txt` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cts route postroute eco final gds` | clock tree, routing, post-route hold repair, hold ECO, fill and final database, GDS |
-| `make views` | views of the base (`build/views/base`) and of both deliverables: abstract LEF, Liberty and SPEF at SS, TT and FF, SDC of both modes |
+| `make check-spares` | spare count and masters against the placement list, tied inputs, unloaded outputs, spare flops on the ungated clock and on the chains, distance to a group (`SPARES_DB=` picks the database) |
+| `make check-spares-stages` | the same on the placed, clock-tree, routed and final databases |
+| `make views` | views of both deliverables: abstract LEF, Liberty and SPEF at SS, TT and FF, SDC of both modes |
 | `make commit-views` | copies the rebuilt LEF, Liberty and SDC into `views/` |
-| `make handoff` | one hand-off folder per deliverable under `build/handoff/`, with a manifest of checksums |
-| `make eco-revision` | the ECO rounds of the 940 ps revision on the functional revision's final database (`eco/`) |
+| `make handoff` | one hand-off folder per deliverable under `build/handoff/`, with the spare list and a manifest of checksums |
+| `make eco-revision` | the ECO rounds of the 940 ps revision on the base's final database (`eco/`) |
 | `make outlook` | the final database timed at 940 ps, at SS and FF |
-| `make project-checks` | scan shift, four-state reset, clock, utilization, SLVT share and latency checks |
-| `make hold-buffers` | hold buffers and hold cells of the final database by endpoint class, stage, master and corner needed |
-| `make signoff` | the base to its GDS, its identity with release 1.2 beside the functional revision's `signoff`, the functional revision's project checks, then the 940 ps revision's rounds, `signoff` and project checks |
-| `make signoff-base` | the base alone: `signoff` on `signoff/bolgatanga.toml`, its project checks and the outlook at 940 ps |
-| `make signoff-eco` | the 940 ps ECO revision alone: its rounds, `signoff` on `signoff/bolgatanga_eco.toml`, and the project checks with the frozen-macro and ECO budget checks |
+| `make project-checks` | scan shift, four-state reset, clock (spare flops as sinks of the ungated branch), utilization, SLVT share and latency checks |
+| `make hold-buffers` | hold cells and hold buffers by endpoint class at every stage, and those of the final database needed at each corner against +5.7 ps |
+| `make signoff` | the base to its GDS, its `signoff` and project checks, then the 940 ps revision's rounds, `signoff` and project checks |
+| `make signoff-base` | the base alone: `signoff` on `signoff/bolgatanga.toml` and its project checks |
+| `make signoff-eco` | the 940 ps ECO revision alone: its rounds, `signoff` on `signoff/bolgatanga_eco.toml`, and the project checks with the frozen-macro, ECO budget and spare checks |
 
-The test command, which CI runs, is `make ci`. It regenerates the cases from
-the base's and the patched generator and compares them with the committed
-ones, runs `make function`, the patched bench on the patched RTL (`signoff
-run signoff/bolgatanga_fix.toml --only lock,design,bench`), `make
+The test command, which CI runs, is `make ci`. It regenerates the cases and
+compares them with the committed ones, runs `make function`, `make
 formal-e7`, the base's flow
 through placement, `make early` and `make check-floorplan`, and ends with a
 line that counts the steps passed and failed. `make signoff` runs outside CI. In run
