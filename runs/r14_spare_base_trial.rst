@@ -83,7 +83,8 @@ A ``signoff run signoff/bolgatanga.toml -j 8`` on this database was started
 to find what the spares change in the checks. It had not ended when the
 session closed, so it gives no verdict. Of the checks that had reported,
 ``equiv`` (6 of 6 items, compared with ``scan_en`` = 0, so the spare flops in
-the chains are allowed), ``slack`` (36 of 36), ``electrical``, ``corners``,
+the chains are allowed), ``structure`` (the unloaded spare outputs raised
+nothing), ``crossings``, ``grid``, ``parasitics``, ``mutants``, ``slack`` (36 of 36), ``electrical``, ``corners``,
 ``placement``, ``routing``, ``lvs``, ``gatesim`` (24 of 24, the ``size`` case
 among the runs), ``power``, ``ir``, ``macros``, ``constrained``,
 ``exceptions`` and ``sdc`` passed. ``clocks`` failed::
