@@ -197,6 +197,28 @@ hold-buffers: $(FINAL_DB)
 	python3 scripts/hold_buffers.py --cts-db $(CTS_DB) --route-db $(ROUTE_DIR)/global.odb --routed-db $(ROUTE_DB) \
 	  --postroute-db $(POSTROUTE_DB) --eco-db $(ECO_DB) --db $(FINAL_DB) --spef $(ECO_DIR)/after.spef --out $(BUILD)/hold_buffers
 
+# layout pictures of the base with the spare groups marked, committed under runs/images
+IMAGES_DIR := $(BUILD)/images
+.PHONY: images
+images: $(FINAL_GDS)
+	mkdir -p $(IMAGES_DIR)
+	SPARES_DB=$(FINAL_DB) SPARES_OUT=$(IMAGES_DIR)/spares.txt $(OPENROAD) scripts/spare_list.tcl > $(IMAGES_DIR)/spare_list.log 2>&1 \
+	  || (tail -20 $(IMAGES_DIR)/spare_list.log; exit 1)
+	klayout -zz -r scripts/spare_image.py -rd def_file=$(PLACE_DIR)/bolgatanga.def -rd spares=$(SPARE_LIST) \
+	  -rd png_file=runs/images/placed.png
+	klayout -zz -r scripts/spare_image.py -rd def_file=$(PLACE_DIR)/bolgatanga.def -rd spares=$(SPARE_LIST) \
+	  -rd png_file=runs/images/placed_small.png -rd image_width=360
+	klayout -zz -r scripts/spare_image.py -rd def_file=$(FINAL_DIR)/bolgatanga.def -rd spares=$(IMAGES_DIR)/spares.txt \
+	  -rd png_file=runs/images/routed.png
+	klayout -zz -r scripts/spare_image.py -rd def_file=$(FINAL_DIR)/bolgatanga.def -rd spares=$(IMAGES_DIR)/spares.txt \
+	  -rd png_file=runs/images/routed_small.png -rd image_width=240
+
+# fan-out of the parser's first-beat flag, which the size verdict loads (outside sign-off)
+.PHONY: fanout-in-first
+fanout-in-first: $(FINAL_DB)
+	FANOUT_DB=$(FINAL_DB) FANOUT_FROM=u_parser.in_first FANOUT_TO=u_sequencer.size_error \
+	  $(OPENROAD) scripts/net_fanout.tcl
+
 # Spare cells: the list written at global placement is the reference for every later database.
 SPARE_LIST := $(PLACE_DIR)/spares.txt
 SPARE_FLOPS := $(BUILD)/checks/spare_flops.txt

@@ -683,7 +683,8 @@ leaves follow each other by the mean place of their flops in the first order.
 A hop from QN to SI within one leaf needs no hold cell, while a hop between
 two leaves takes the skew between them. At run r10's tree this took the hops
 between leaves from 3,415 of 7,440 to 511, the fewest that the chains'
-membership allows. Chain membership and lengths (8 x 931) do not change.
+membership allows. Chain membership and lengths do not change (7 x 946 and
+940 with the spare flops). A spare flop never ends a chain (see Spare cells).
 
 The 27 clock gates are the kit's ``ICGx1`` cells behind the ``clock_gate``
 wrapper, with the test enable on ``scan_en``. The clock-tree stage sizes each
@@ -818,9 +819,13 @@ Spare cells
   by leaf after the tree, so full scan holds before and after a fix that uses
   one. Their QN-to-SI hops get ordinary hold repair. No repair, hold swap, hold
   ECO or timing ECO round may resize, swap or remove a spare. The post-route
-  hold swaps and the timing ECO rounds skip every spare by name, but the
-  resizer's repairs can still resize a spare flop (two in run r14), and
-  ``make check-spares`` reports it.
+  hold swaps and the timing ECO rounds skip every spare by name. The resizer's
+  repairs cannot be told to skip a cell without ``dont_touch``, so a spare
+  flop never ends a chain: the last flop drives the long net to ``scan_out``,
+  and in run r14 placement's repair resized the two spare flops that did.
+  The stitching and the reorder after the tree move the chain's last
+  functional flop to its end, and ``make check-spares`` checks every master
+  at every stage.
 
   Names are ``spare_gNN_<function>_<n>`` for spares and ``spare_gNN_tie_<n>``
   for their tie cells, with ``NN`` the group number, counted row by row from the
@@ -857,7 +862,13 @@ Clock tree
   and gates are SLVT (``BUFx8``, ``BUFx12`` and ``BUFx16f``; ``ICGx3``), about
   1% of the cells, and leaf clusters hold at most 30 flops within 60 um. In
   trial trees on the placed database these choices took the SS insertion
-  delay from 388 to 323 ps. Clock wires are estimated on M5
+  delay from 388 to 323 ps. A cluster of 60 um can still give a leaf whose
+  sinks span 75 um (half perimeter), and such a leaf reached 76 ps of clock
+  slew at TT in run r14, against the 60 ps limit. Each leaf wider than 60 um
+  is therefore split across its longer side once the tree is built, and a copy
+  of its buffer on the same parent net drives the far half, so no sink changes
+  its depth in the tree. A limit of 45 um split 55 leaves and spread the SS
+  arrivals by 15 ps more, because each copy loads its parent net. Clock wires are estimated on M5
   and routed on M5 and M6 at double spacing. They keep the default width,
   because M5 and M6 allow only a few discrete widths and a double-width wire
   there breaks the router's rules. Clock gates are nodes of the tree, not

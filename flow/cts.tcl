@@ -59,6 +59,73 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 
+# wide leaves
+# Leaf wires keep the default width on M5 and M6 and are resistive: in run r14 a leaf whose sinks
+# spanned 74 um (half perimeter) reached 76 ps of slew at TT, over the 60 ps limit. A leaf wider
+# than $clock_leaf_span is split across its longer side, and a copy of its buffer on the same parent
+# net drives the half farther from it, so every sink keeps its depth in the tree. Each copy loads
+# the parent net: a span of 45 um split 55 leaves and spread the arrivals at SS by 15 ps more.
+set clock_leaf_span 60.0
+set dbu [$block getDbUnitsPerMicron]
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [string match clknet_leaf_* [$net getName]]} {
+    lappend leaves $net
+  }
+}
+set split 0
+while {[llength $leaves]} {
+  set leaves [lassign $leaves net]
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  if {$driver eq "NULL" || [llength $sinks] < 4} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {($width + $height) <= $clock_leaf_span * $dbu} {
+    continue
+  }
+  set sinks [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  set far_distance -1
+  foreach part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $far_distance} {
+      set far [list $part $x $y]
+      set far_distance $distance
+    }
+  }
+  lassign $far part x y
+  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split]
+  set far_net [odb::dbNet_create $block clknet_split_$split]
+  $far_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $far_net
+  foreach sink $part {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $far_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend leaves $net $far_net
+  incr split
+}
+utl::info FLW 34 "$split clock leaves wider than $clock_leaf_span um split"
+
 # SRAM clock buffers
 # Each memory gets its own buffer beside its clock pin, driven from the ungated register tree.
 # The buffer's input net is chosen so that the memory's clock arrives with the registers that
@@ -68,7 +135,6 @@ clock_tree_synthesis \
 set ::clock_tree_built 1
 read_sdc $flow_dir/bolgatanga.sdc
 estimate_parasitics -placement
-set dbu [$block getDbUnitsPerMicron]
 # An earlier memory clock would take hold need off the macro inputs (50 ps hold time) and put it on
 # the address and write-data setup into the macro, but the skew check counts the 15 memory clock
 # pins and the tree is frozen in the ECO. The offset may be no more than the skew headroom at SS on

@@ -52,6 +52,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set ordered [lsort -integer -index 1 [lsort -integer -index 2 $ordered]]
 
+  # The last flop drives the long net to scan_out, which repair would size up, so a spare flop
+  # never ends a chain: the last functional flop is moved to the end.
+  for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match spare_* [[lindex $ordered $index 0] getName]]} {
+      break
+    }
+  }
+  if {$index >= 0} {
+    set ordered [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
+  }
+
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach entry $ordered {
     set inst [lindex $entry 0]

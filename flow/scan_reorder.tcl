@@ -88,6 +88,16 @@ proc reorder_scan_chains {} {
       }
     }
 
+    # no spare flop at the end, as at the stitching
+    for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
+      if {![string match spare_* [[lindex $ordered $index] getName]]} {
+        break
+      }
+    }
+    if {$index >= 0} {
+      set ordered [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
+    }
+
     # hops between leaves before and after
     set before 0
     set after 0
