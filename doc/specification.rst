@@ -993,8 +993,8 @@ ECO revision
   The 4% counts against the base's placed standard cells, spares included
   and fillers, taps and end caps aside. The budget, its goal and the budget
   check's fault are set from the count of the release run's base. In
-  release 1.3 it was 2,830 of the functional revision's 70,768 cells (run
-  r12). An added cell and a changed cell count alike. The frozen netlist
+  release 1.4 it is 2,869 of the base's 71,740 cells (run r15), and in
+  release 1.3 it was 2,830 of the functional revision's 70,768. An added cell and a changed cell count alike. The frozen netlist
   is the base's final netlist. Round 0 is the base's
   final database timed at 940 ps with no
   change, and its hold WNS at each corner, with ``scan_en`` held and
