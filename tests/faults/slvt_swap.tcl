@@ -1,5 +1,6 @@
 # Deliberate test fault: every second LVT cell of the final database becomes its SLVT twin,
-# which takes the SLVT share from about 13% to about 52%.
+# which takes the SLVT share from about 13% to about 52%. Spare gates and ties are dont_touch and
+# keep their masters.
 #   openroad -no_init -no_splash -exit tests/faults/slvt_swap.tcl
 
 set database build/final/bolgatanga.odb
@@ -12,7 +13,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {![regexp {^(.*_ASAP7_75t)_L$} $name -> stem] || [$master getType] ne "CORE" ||
-      [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+      [regexp {^(TAPCELL|FILLER|DECAP)} $name] || [$inst isDoNotTouch]} {
     continue
   }
   if {[incr seen] % 2} {
