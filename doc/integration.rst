@@ -11,41 +11,40 @@ document, and the formats and registers in the specification.
 Revisions
 ---------
 
-Two revisions are delivered. The 980 ps functional revision serves the
-current stepping at 1.02 GHz, and the 940 ps revision serves the next
-stepping at 1.064 GHz, which eight 3840x2240 cameras need. Both carry the
-release 1.3 thumbnail size check (``STATUS`` bit 6, see the specification's
-ordering rules). The functional revision is the release 1.2 base layout with
-the check built in by a functional ECO: 111 cells added and 67 removed, no
-start cell moved, and ports, pins, outline and clock tree unchanged but for
-two new flops on ungated clock leaves. The 940 ps revision is made from it
-in timing ECO rounds on the routed database, with at most 4% of its placed
-standard cells touched and logic, flops, macros, pins, outline and clock
-tree frozen. One round of 51 threshold swaps brought it to 940 ps. A swap
-changes only a cell's implant layers, so both deliverables have the same
-placement, wires, pins and clock tree, and their GDS differ only in the
-flavor of those 51 cells.
+Two revisions are delivered. The 980 ps base serves the current stepping at
+1.02 GHz, and the 940 ps revision serves the next stepping at 1.064 GHz,
+which eight 3840x2240 cameras need. Both carry the thumbnail size check
+(``STATUS`` bit 6, see the specification's ordering rules), which release
+1.4 has in its RTL, and both hold 56 groups of spare cells for later
+metal-only fixes (see Spare cells below). The 940 ps revision is made from
+the base in timing ECO rounds on the routed database, with at most 4% of the
+base's placed standard cells touched and logic, flops, macros, pins,
+outline, clock tree and spares frozen. One round of 21 threshold swaps
+brought it to 940 ps. A swap changes only a cell's implant layers, so both
+deliverables have the same placement, wires, pins and clock tree, and their
+GDS differ only in the flavor of those 21 cells.
 
 ==================================== ========================= =====================
-figure                               980 ps functional         940 ps revision
+figure                               980 ps base               940 ps revision
 ==================================== ========================= =====================
 ``clk`` in mode ``func``             980 ps (1.02 GHz)         940 ps (1.064 GHz)
 input budget (45%)                   441 ps                    423 ps
 output budget on ``m_axis`` (40%)    392 ps                    376 ps
-sign-off configuration               ``bolgatanga_fix``        ``bolgatanga_eco``
-setup WNS at SS                      +18.2 ps                  +2.1 ps
-hold WNS at SS / FF                  +22.7 / +7.2 ps           +22.7 / +7.2 ps
-power in the workload run            118.0 mW                  120.9 mW
-static drop VDD / VSS                2.52% / 1.67%             2.62% / 1.73%
-cells touched                        178 of 707 allowed        51 of 2,830 allowed
+sign-off configuration               ``bolgatanga``            ``bolgatanga_eco``
+setup WNS at SS                      +34.7 ps                  +2.6 ps
+hold WNS at SS / FF                  +22.7 / +7.8 ps           +22.7 / +7.8 ps
+power in the workload run            118.4 mW                  121.3 mW
+static drop VDD / VSS                2.21% / 1.71%             2.30% / 1.77%
+cells touched                                                  21 of 2,869 allowed
 ==================================== ========================= =====================
 
-The figures are sign-off's, from run r12, with ``--record``; the clean
-release run with ``--release`` is still to be made. Between the two, the
-constraints and timing views differ (the SDC of mode ``func`` and the three
-Liberty models), and so do the database, GDS and netlist in the 51 swapped
-cells. Mode ``shift`` is the same in both. The release 1.2 base, which has
-no size check, is the start of the chain and is not delivered.
+The figures are sign-off's, from run r15, with ``--record``. The clean
+release run with ``--release`` is still to be made, and until then release
+1.3 (a 980 ps functional revision of the release 1.2 layout and its 940 ps
+revision, neither with spare cells) is the signed-off release. Between the
+two revisions, the constraints and timing views differ (the SDC of mode
+``func`` and the three Liberty models), and so do the database, GDS and
+netlist in the 21 swapped cells. Mode ``shift`` is the same in both.
 
 Clock and reset
 ---------------
@@ -59,14 +58,14 @@ Port budgets count from the mean clock arrival at the block's registers, so
 the neighbouring stages must see the clock with that insertion delay. The
 table gives the arrivals on the extracted final layout with a
 ``BUFx4_ASAP7_75t_L`` driving ``clk``, as the SDC assumes (``make
-check-clock``, run r12). Both revisions have the same tree.
+check-clock``, run r15). Both revisions have the same tree.
 
 ====== ============ ========= ======= =========================
 corner mean arrival insertion skew    port registers, from mean
 ====== ============ ========= ======= =========================
-SS     261.9 ps     294.8 ps  63.2 ps within 16.9 ps
-TT     209.4 ps     240.2 ps  54.1 ps within 16.6 ps
-FF     183.2 ps     213.4 ps  52.3 ps within 17.9 ps
+SS     263.4 ps     304.7 ps  80.0 ps within 16.4 ps
+TT     210.1 ps     250.1 ps  69.3 ps within 13.8 ps
+FF     183.4 ps     223.4 ps  67.3 ps within 13.2 ps
 ====== ============ ========= ======= =========================
 
 The limits are 350 ps of insertion, 80 ps of skew, and port registers within

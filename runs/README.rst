@@ -5,9 +5,10 @@ Each row is a run that decided something. Timing is at the SS corner with
 maximum RC, mode ``func``, 980 ps, 30 ps setup uncertainty and 5% derates
 (10% on the macros), with ideal clocks before the tree. Cells are counted in
 the synthesized netlist. The records below the table give the cause and the
-fix, and ``images/`` holds the layout pictures: ``routed.png`` is the route stage's
-picture (``flow/layout_image.py`` on the routed DEF, run r10), and
-``routed_small.png`` is it scaled by ``convert routed.png -resize 240x280``. The rounds of the 940 ps ECO
+fix, and ``images/`` holds the layout pictures of run r15's base, drawn by
+``make images`` (``scripts/spare_image.py``) with the 56 spare groups marked
+in red: ``placed.png`` from the placed DEF, ``routed.png`` from the final
+DEF, and each at a smaller width. The rounds of the 940 ps ECO
 revision are in `eco.rst <eco.rst>`_.
 
 .. list-table::
@@ -241,6 +242,18 @@ revision are in `eco.rst <eco.rst>`_.
      - 
      - 65,250 synthesis; 71,570 placed, 896 spares, 224 spare ties
      - `r14_spare_base_trial.rst <r14_spare_base_trial.rst>`_
+
+   * - r15
+     - db90aeb (flow), f4c0feb (fault builds)
+     - release 1.4 base and 940 ps revision, ``--record`` runs of both
+     - +34.7 (980 ps), +2.6 (940 ps)
+     - 0
+     - +7.8 FF, +14.1 TT, +22.7 SS
+     - 0
+     - 0 router; 0 judged deck markers
+     - 9,455.9 cells
+     - 65,235 synthesis; 71,740 placed, 896 spares, 224 spare ties
+     - `r15_spare_base_record.rst <r15_spare_base_record.rst>`_
 
 Cell counts at each ``CURVE_ITERATIONS`` value, from synthesis of the RTL of
 commit 3a2ddb6 with only the package constant changed:

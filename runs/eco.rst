@@ -1,10 +1,10 @@
 940 ps ECO revision: rounds
 ===========================
 
-In release 1.3 the revision starts from the 980 ps functional revision,
-which carries the thumbnail size check: its final database and its final
-netlist, which is the netlist at freeze. Releases 1.1 and 1.2 started from
-the signed-off base. Each round is a script in
+In release 1.4 the revision starts from the base's final database and final
+netlist, which is the netlist at freeze, as in releases 1.1 and 1.2. In
+release 1.3 it started from the 980 ps functional revision, which carried
+the thumbnail size check. Each round is a script in
 ``eco/`` that works on the previous round's database and saves its own under
 ``build/eco940/``. ``make signoff-eco`` runs them, then ``signoff run
 signoff/bolgatanga_eco.toml`` and the project checks on the last round's
@@ -12,6 +12,60 @@ database. Timing in the round rows is the round's own, one corner a session
 on extracted RC with sign-off's via resistances and the SDC read between two
 reads of the SPEF, which matched sign-off within 0.01 ps in run r07
 (``r07_correlation.txt``). The sign-off rows are ``signoff``'s.
+
+Release 1.4 (run r15)
+---------------------
+
+The base of run r15 holds 71,740 placed standard cells, spares and their
+ties included, so at most 2,869 cells may be touched in all rounds
+together. The rounds ran in run r15's build folder (``make eco-revision``,
+9 min 52 s with round 1's GDS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup WNS / TNS at SS, func (ps)
+     - hold WNS SS / TT / FF, scan_en held (ps)
+     - hold WNS SS / TT / FF, scan_en released (ps)
+     - resized
+     - Vt-swapped
+     - added, removed, moved
+     - budget used
+     - router markers
+     - sign-off
+   * - 0
+     - -5.3 / -14.8, 6 endpoints
+     - +22.7 / +14.1 / +7.8
+     - +22.7 / +14.1 / +7.8
+     - 0
+     - 0
+     - 0, 0, 0
+     - 0 of 2,869
+     - 0
+     - not a revision
+   * - 1
+     - +2.6 / 0
+     - +22.7 / +14.1 / +7.8
+     - +22.7 / +14.1 / +7.8
+     - 0
+     - 21
+     - 0, 0, 0
+     - 21 of 2,869 (0.7%)
+     - 0 (nothing routed)
+     - see run r15's record
+
+Round 0 failed at 6 endpoints at SS, all inside the upsampler, where release
+1.3's functional revision failed at 32. None starts at ``u_parser.in_first``, which release 1.3's
+failures did. That register is an ``SDFHx4`` in this base (an ``SDFHx1`` in
+release 1.3), and its net carries the size verdict's load from synthesis on
+(run r15's record). Round 1's first attempt (guard 10 ps, flops
+allowed) swapped 21 cells from LVT to SLVT, 12 flops and 9 logic cells, and
+left hold at every corner as in round 0, so it stands. No spare was touched::
+
+    [INFO FLW-0145] before: WNS -5.26 ps, TNS -14.85 ps, 12 endpoints below 2.0 ps
+    [INFO FLW-0147] after: WNS 2.57 ps, TNS 0.00 ps, 0 endpoints below 2.0 ps, 21 cells swapped, 0 skipped for hold
+    check-eco-budget: PASS, 21 of 71740 cells touched (0 added, 0 removed, 21 resized of which 21 Vt swaps, 0 moved), budget 2869
 
 Release 1.3 (run r12)
 ---------------------

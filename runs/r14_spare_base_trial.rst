@@ -95,7 +95,9 @@ among the runs), ``power``, ``ir``, ``macros``, ``constrained``,
 Release 1.3's tree had no such pin. The leaf that drives these 18 sinks has
 not yet been read; the next run must find why its slew rose (a spare group
 or the changed chain order near the upsampler's lane registers are the
-first suspects) before the ``--record`` run.
+first suspects) before the ``--record`` run. Run r15's record gives the
+cause (a leaf 58 um wide) and the fix, and the spare flops' resize was
+found there as well.
 
 Stage times
 -----------

@@ -8,8 +8,9 @@ It is one flat block on ASAP7 with 15 fakeram SRAMs. The signed-off release
 is 1.3 (commit 6bfe41a): a 980 ps revision that carries a thumbnail size
 check, made by a functional ECO on the signed-off layout of release 1.2, and
 a 940 ps revision made from it by timing ECO on the routed database. The
-head of `main` is release 1.4 in progress, the next stepping's base, with the
-size check in its RTL and spare cells in its placement. It is not signed off.
+head of `main` is release 1.4, the next stepping's base, with the size check
+in its RTL and spare cells in its placement. Both of its revisions pass
+sign-off with `--record` (run r15); its clean release run is still to come.
 
 <img src="runs/images/routed_small.png" alt="routed layout" width="240">
 
@@ -20,56 +21,53 @@ recorded in `runs/`, the ECO rounds in `runs/eco.rst`.
 
 ## Status
 
-### Release 1.4 (in progress, not signed off)
+### Release 1.4 (recorded, clean run to come)
 
 The head of `main` rebuilds the base as for a new stepping. The RTL, model
-and case generator hold the size check (release 1.3's patches), so the
-base's own bench runs the `size` case and the functional revision, its
-configuration, `eco/fix/` and the base identity check are gone. The base is
-the 980 ps deliverable again (`signoff/bolgatanga.toml`) and the 940 ps
-revision starts from its final database (`signoff/bolgatanga_eco.toml`).
-Spare cells are created after global placement (`flow/spares.tcl`, the
-specification's section Spare cells) and checked by `make check-spares`.
-The SI hold margin at global route is 10.5 ps, the 8 ps aim plus the 90th
-percentile of the SI class's loss in run r09 (2.1 ps at FF), in place of the
-worst loss (14.4 ps).
+and case generator hold the size check, so the base's own bench runs the
+`size` case, and the functional revision, `eco/fix/` and the base identity
+check are gone. The base is the 980 ps deliverable again
+(`signoff/bolgatanga.toml`), and the 940 ps revision is made from its final
+database by timing ECO (`signoff/bolgatanga_eco.toml`). Spare cells are
+created after global placement (`flow/spares.tcl`, the specification's
+section Spare cells) and checked by `make check-spares` at every stage. The
+SI hold margin at global route is 10.5 ps, the 8 ps aim plus the 90th
+percentile of the SI class's loss in run r09 (2.1 ps at FF).
 
-Run r14 (`runs/r14_spare_base_trial.rst`) is the working run of the flow at
-the head of `main`. Its figures are a trial, not a release:
+Run r15 (`runs/r15_spare_base_record.rst`, flow of commit db90aeb, fault
+builds of f4c0feb for the base) is the `--record` run of both revisions.
+The clean `--release` run of one commit is still to be made, so release 1.4
+is not signed off and release 1.3 stays the signed-off release.
 
-| figure | target | run r14 | state |
-|---|---|---|---|
-| spares, ties aside | 0.8% to 1.5% of placed standard cells | 896 in 56 groups, 1.25% of 71,570; 224 tie cells | met |
-| distance to a group | at most 30 um from every register and logic cell | 25.6 um at most; 50th/90th/99th percentiles 11.4/18.2/22.8 um | met |
-| spare inputs, outputs, clock, chains | tied, unloaded, ungated branch, on a chain | all 1,624 data inputs tied, 112 spare flops 9 buffers from `clk` with no gate, every spare flop on a chain | met |
-| spare masters at every stage | as written at placement | 2 spare flops resized to `SDFHx2_ASAP7_75t_R` by placement's `repair_design` | missed |
-| hold cells and hold buffers | at most 2,194 | 1,882 | met, by class not yet reported |
-| setup WNS at SS, flow's own timing | no violation | +25.7 ps after the hold ECO | sign-off not run to the end |
-| hold WNS at FF, flow's own timing | at least +5.7 ps | +8.3 ps | sign-off not run to the end |
-| `equiv` with the spare flops | pass | pass (trial sign-off run, 6 of 6 items) | |
-| sign-off checks of the trial run | pass | 14 checks passed before the session ended; `clocks` failed on clock slew at TT, 75.9 ps at 18 of 7,562 sinks (limit 60 ps) | open |
+| target | limit | 980 ps base (r15) | 940 ps revision (r15) | where |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--record`, 30 passed (second run) | SIGNOFF PASS with `--record`, 31 passed | `signoff` |
+| setup WNS, SS / TT / FF | no violation | +34.7 / +222.0 / +293.7 ps | +2.6 / +189.2 / +271.7 ps (TT and FF from round 1) | `signoff`, `runs/eco.rst` |
+| hold WNS, both modes, SS / TT / FF | FF at least +5.7 ps | +22.7 / +14.1 / +7.8 ps | +22.7 / +14.1 / +7.8 ps | `signoff` |
+| clock insertion, SS / TT / FF | at most 350 ps | 304.7 / 250.1 / 223.4 ps | same tree | `make check-clock` |
+| clock skew, SS / TT / FF | at most 80 ps | 80.0 / 69.3 / 67.3 ps | same tree | `make check-clock` |
+| clock slew at TT | at most 60 ps | 57.0 ps | 57.0 ps | `signoff` `clocks` |
+| spares, ties aside | 0.8% to 1.5% of placed standard cells | 896 in 56 groups, 1.25% of 71,740; 224 tie cells | same cells, no spare touched | `make check-spares` |
+| distance to a group | at most 30 um | 25.6 um (p50/p90/p99 11.4/18.2/22.8 um) | same | `make check-spares` |
+| spare masters at every stage | as listed at placement | placement, tree, route and final pass | pass | `make check-spares-stages` |
+| hold cells and hold buffers | at most 2,194, SI fewer than 356 | 2,033: memory 1,617, SI 193, data 195, mixed 28 | same | `make images` | layout pictures of the placed and final base with the spare groups marked, into `runs/images` |
+| `make fanout-in-first` | loads of `u_parser.in_first`'s net through its buffers, and whether the size verdict is among them |
+| `make hold-buffers` |
+| hold cells needed at no corner (+5.7 ps) | reported by class | 917: memory 814, SI 55, data 40, mixed 8 | same | `make hold-buffers` |
+| ECO budget | at most 4% of 71,740 (2,869) | | 21 Vt swaps | `frozen`, `make check-eco-budget` |
+| size cases | pass on the RTL and both final netlists | bench and `gatesim` pass | `gatesim` passes | `signoff` |
+| IR drop VDD / VSS | at most 3% | 2.21% / 1.71% | 2.30% / 1.77% | `signoff` |
+| SLVT share | at most 35% | 13.8% (9,885 of 71,740) | 13.8% (9,906) | `make check-vt` |
+| die | unchanged | 42,214 um2 | 42,214 um2 | `signoff` goals |
 
 Open for release 1.4:
-- Clock slew at TT in run r14: 18 sinks of one upsampler leaf at up to
-  75.9 ps against 60 ps. The cause is not yet found.
-- Spare flops resized by repair. In run r14 placement's `repair_design`
-  resized two spare flops. Holding them under `dont_touch` through the
-  placement repairs stopped `repair_design` instead (RSZ-3006: it cannot
-  buffer `scan_en` before a `dont_touch` SE pin), so that change was taken
-  out again. The next attempt keeps the flops free and puts back the listed
-  master after each repair, or buffers their QN nets first.
-- No `--record` run yet, so no sign-off verdict for either revision. The
-  budget of the 940 ps revision (`signoff/bolgatanga_eco.toml`,
-  `eco_touched` and the `touched_cells` fault) still holds release 1.3's
-  2,830 and must be set from the new base's cell count.
-- `views/980` and `views/940` hold release 1.3's views until `make
-  commit-views` runs on the new databases, so `rebuilt` fails until then.
-- Hold cells by class per stage and the cells needed at no corner against
-  +5.7 ps (`make hold-buffers`) have been run only on release 1.3's build
-  (2,194 cells, 1,000 needed at no corner); see run r14's record.
-- The layout pictures with spare groups (`scripts/spare_image.py`), the
-  review rows G1 to G7, the integration notes on spares and the clean
-  release run are still to come.
+- The clean `--release` run of one commit, with its stage times (G5), and
+  the hand-off manifests from it.
+- Clock skew at SS is 80.0 ps, at the limit with no margin. The earliest
+  pin is a memory clock pin, so the choice of the memories' feed nets at the
+  tree stage sets it.
+- The 940 ps revision's `--record` run ran before commit f4c0feb, which
+  changed only the two fault builds.
 
 Releases 1.3 and 1.2 are rebuilt from their release commits, each from a
 clean checkout with an empty build folder:
@@ -143,6 +141,41 @@ step ran at once in that session, so `rebuilt` compared the new views with
 the old ones and failed; its other 30 checks passed. A second `--record`
 run of the same database gave SIGNOFF PASS with the same figures.
 
+## Release 1.4 against release 1.3
+
+Release 1.3's figures are run r13's (the clean release run); release 1.4's
+are run r15's `--record` runs.
+
+| figure | release 1.3 (r13) | release 1.4 (r15) |
+|---|---|---|
+| revision at 980 ps | functional revision (release 1.2 base with the patch) | base, resynthesized with the size check |
+| cells in the synthesized netlist | 65,235 (patched synthesis) | 65,235 |
+| placed standard cells | 70,768 | 71,740 |
+| spares and their tie cells | none | 896 spares in 56 groups, 224 ties |
+| standard-cell area, 980 / 940 ps | 9,351.5 / 9,351.5 um2 | 9,455.9 / 9,455.9 um2 |
+| floorplan utilization (check-utilization) | 54.56% | 54.52% |
+| final utilization (cells and macros over the core) | 56% (22,722 um2, the release 1.2 base in run r13) | 56% (22,830 um2) |
+| workload power, 980 / 940 ps | 118.00 / 120.93 mW | 118.38 / 121.33 mW |
+| setup WNS SS / TT / FF, 980 ps | +18.2 / +232.7 / +309.5 ps | +34.7 / +222.0 / +293.7 ps |
+| setup WNS SS / TT / FF, 940 ps | +2.1 / +220.0 / +287.5 ps | +2.6 / +189.2 / +271.7 ps |
+| hold WNS SS / TT / FF, both revisions | +22.7 / +15.7 / +7.2 ps | +22.7 / +14.1 / +7.8 ps |
+| clock skew, SS / TT / FF | 63.2 / 54.1 / 52.3 ps | 80.0 / 69.3 / 67.3 ps |
+| clock insertion, SS / TT / FF | 294.8 / 240.2 / 213.4 ps | 304.7 / 250.1 / 223.4 ps |
+| hold cells: memory, SI, data, mixed | 1,646, 356, 161, 31 (2,194) | 1,617, 193, 195, 28 (2,033) |
+| hold cells needed at no corner (+5.7 ps) | 732, 224, 34, 10 (1,000) | 814, 55, 40, 8 (917) |
+| round 0 at 940 ps, SS | 32 failing endpoints, WNS -21.8 ps | 6 failing endpoints, WNS -5.3 ps |
+| ECO cells touched at 940 ps | 51 of 2,830 | 21 of 2,869 |
+| IR drop VDD / VSS, 980 ps | 2.52% / 1.67% | 2.21% / 1.71% |
+| IR drop VDD / VSS, 940 ps | 2.62% / 1.73% | 2.30% / 1.77% |
+| SLVT share, 980 ps | 14.0% | 13.8% |
+
+The spares and their ties add 1,120 cells and 104 um2, and the leaf split
+adds 16 clock buffers. Setup at SS is back above release 1.2's +30.7 ps,
+since the size verdict is synthesized with the rest of the logic. The
+clock skew rose by 17 ps at SS. The spare flops hang on the ungated branch
+far from most registers, and the earliest pin is a memory clock. The SI
+margin of 10.5 ps took the SI class from 356 to 193 cells.
+
 ## Release 1.3 against release 1.2
 
 Release 1.2's figures are run r10's (the base and its 940 ps revision);
@@ -212,35 +245,38 @@ the SPEF header no longer carries a date.
 
 ## Closed and open
 
-Closed: the specification and reference model, the full-size RTL, the
-self-checking testbench with twelve runs on the patched RTL (eleven on the
-base's), mutants and coverage (in CI for the base, in sign-off for the
-patched RTL), the constraints for modes `func` and `shift`, the flow from
-synthesis to GDS with scan chains, clock tree, routing, post-route hold
-repair, the hold ECO stage, fill and the hand-off views, the power grid,
-the functional ECO and the timing ECO, and the project's own checks (scan
-shift through all eight chains on the final netlist, four-state reset,
-clock insertion, skew, port registers and new sinks at every corner,
-utilization, SLVT share, latency, the frozen macros, the ECO budget, the
-cells touched by the functional change and the base's identity). Each of
-these but the reset check has a `[[fault]]` entry that makes it fail, so
-`signoff`'s `faults` check judges them.
-The wrapper proofs of `make formal-e7` carry a run that must find a
-counterexample. The clean release run of release 1.3 (run r13, design
-review F3) is closed.
+Closed: the specification and reference model, the full-size RTL with the
+size check, the self-checking testbench with twelve runs, mutants and
+coverage (in CI), the constraints for modes `func` and `shift`, the flow
+from synthesis to GDS with spare groups, scan chains, clock tree, routing,
+post-route hold repair, the hold ECO stage, fill and the hand-off views,
+the power grid, the timing ECO, and the project's own checks (scan shift
+through all eight chains on the final netlist, four-state reset, clock
+insertion, skew, port registers and spare flops on the ungated branch at
+every corner, utilization, SLVT share, latency, the frozen macros, the ECO
+budget and the spares). Each of these but the reset check has a
+`[[fault]]` entry that makes it fail, so `signoff`'s `faults` check judges
+them. The wrapper proofs of `make formal-e7` carry a run that must find a
+counterexample. Release 1.3 is signed off (run r13), and release 1.4 passes
+sign-off with `--record` for both revisions (run r15).
 
 Open:
 
-- The SI pins' margin at global route over-fixes: 238 of the base's 252 SI
-  hold cells added at global route are needed at no corner (F6). The base is
-  frozen through the functional change.
-- The 940 ps revision's setup margin at SS is +2.1 ps, since round
-  1 stops once every endpoint has 2 ps.
-- Control mutants 97 and 105 of the patched RTL (96 and 104 of release
-  1.2's) survive the bench. The specification argues that no port sequence
-  shows them. The wrapper halves of that argument are proved by
-  k-induction (`make formal-e7`); the consumer halves rest on the argument
-  and on simulation (E7).
+- The clean `--release` run of release 1.4 from one commit, its stage
+  times against the 4.5-hour bound (G5), its hand-off manifests and the
+  pictures drawn from it.
+- Clock skew at SS is 80.0 ps, at the limit. The earliest pin is a memory
+  clock pin, so the memories' feed nets set it.
+- Clock slew at TT is 57.0 ps against 60 ps after the leaf split.
+- 814 of the memory class's 1,617 hold cells are needed at no corner,
+  since the memory inputs keep their own, larger margin at global route,
+  which this release did not revisit.
+- The 940 ps revision's setup margin at SS is +2.6 ps, since round 1 stops
+  once every endpoint has 2 ps.
+- Control mutants 97 and 105 survive the bench. The specification argues
+  that no port sequence shows them. The wrapper halves of that argument are
+  proved by k-induction (`make formal-e7`); the consumer halves rest on the
+  argument and on simulation (E7).
 - Known weaknesses: a thumbnail of width 0 still writes its beats into the
   thumbnail store, which no estimate reads; the status FIFO's wait cannot be
   reached at three curve iterations.
