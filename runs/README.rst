@@ -244,7 +244,7 @@ revision are in `eco.rst <eco.rst>`_.
      - `r14_spare_base_trial.rst <r14_spare_base_trial.rst>`_
 
    * - r15
-     - db90aeb (flow), f4c0feb (fault builds)
+     - db90aeb (flow), f4c0feb and 00edf98 (sign-off)
      - release 1.4 base and 940 ps revision, ``--record`` runs of both
      - +34.7 (980 ps), +2.6 (940 ps)
      - 0

@@ -55,8 +55,9 @@ because the ``slvt_swap`` fault's build tried to swap a ``dont_touch`` spare
 gate (ODB-0368) and so made no faulty database. The fault builds
 ``slvt_swap`` and ``touched_cells`` now skip ``dont_touch`` cells (commit
 f4c0feb), and the base's second ``--record`` run is listed below. The 940
-ps revision's ``--record`` run began before that commit and passed all 31
-checks (``touched_cells`` met no spare among its first 3,100 cells)::
+ps revision's first ``--record`` run began before that commit and passed all
+31 checks (``touched_cells`` met no spare among its first 3,100 cells), and
+a second one at commit 00edf98 passed the same 31 with the same figures::
 
   SIGNOFF PASS bolgatanga: 30 passed; not applicable: frozen, antenna, levels, record
   SIGNOFF PASS bolgatanga_eco: 31 passed; not applicable: antenna, levels, record

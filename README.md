@@ -34,8 +34,8 @@ section Spare cells) and checked by `make check-spares` at every stage. The
 SI hold margin at global route is 10.5 ps, the 8 ps aim plus the 90th
 percentile of the SI class's loss in run r09 (2.1 ps at FF).
 
-Run r15 (`runs/r15_spare_base_record.rst`, flow of commit db90aeb, fault
-builds of f4c0feb for the base) is the `--record` run of both revisions.
+Run r15 (`runs/r15_spare_base_record.rst`, flow of commit db90aeb, sign-off
+at commits f4c0feb and 00edf98) is the `--record` run of both revisions.
 The clean `--release` run of one commit is still to be made, so release 1.4
 is not signed off and release 1.3 stays the signed-off release.
 
@@ -66,8 +66,6 @@ Open for release 1.4:
 - Clock skew at SS is 80.0 ps, at the limit with no margin. The earliest
   pin is a memory clock pin, so the choice of the memories' feed nets at the
   tree stage sets it.
-- The 940 ps revision's `--record` run ran before commit f4c0feb, which
-  changed only the two fault builds.
 
 Releases 1.3 and 1.2 are rebuilt from their release commits, each from a
 clean checkout with an empty build folder:
@@ -169,12 +167,12 @@ are run r15's `--record` runs.
 | IR drop VDD / VSS, 940 ps | 2.62% / 1.73% | 2.30% / 1.77% |
 | SLVT share, 980 ps | 14.0% | 13.8% |
 
-The spares and their ties add 1,120 cells and 104 um2, and the leaf split
-adds 16 clock buffers. Setup at SS is back above release 1.2's +30.7 ps,
-since the size verdict is synthesized with the rest of the logic. The
-clock skew rose by 17 ps at SS. The spare flops hang on the ungated branch
-far from most registers, and the earliest pin is a memory clock. The SI
-margin of 10.5 ps took the SI class from 356 to 193 cells.
+Cell area grew by 104 um2 (1.1%), with the 1,120 spare and tie cells among
+the additions and 161 fewer hold cells, and the leaf split added 16 clock
+buffers. Setup at SS is back above release 1.2's +30.7 ps, and its worst
+path no longer starts at `u_parser.in_first`. The clock skew rose by 17 ps
+at SS, and its earliest pin is a memory clock pin. The SI margin of 10.5 ps
+took the SI class from 356 to 193 cells.
 
 ## Release 1.3 against release 1.2
 
