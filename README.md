@@ -50,9 +50,7 @@ is not signed off and release 1.3 stays the signed-off release.
 | spares, ties aside | 0.8% to 1.5% of placed standard cells | 896 in 56 groups, 1.25% of 71,740; 224 tie cells | same cells, no spare touched | `make check-spares` |
 | distance to a group | at most 30 um | 25.6 um (p50/p90/p99 11.4/18.2/22.8 um) | same | `make check-spares` |
 | spare masters at every stage | as listed at placement | placement, tree, route and final pass | pass | `make check-spares-stages` |
-| hold cells and hold buffers | at most 2,194, SI fewer than 356 | 2,033: memory 1,617, SI 193, data 195, mixed 28 | same | `make images` | layout pictures of the placed and final base with the spare groups marked, into `runs/images` |
-| `make fanout-in-first` | loads of `u_parser.in_first`'s net through its buffers, and whether the size verdict is among them |
-| `make hold-buffers` |
+| hold cells and hold buffers | at most 2,194, SI fewer than 356 | 2,033: memory 1,617, SI 193, data 195, mixed 28 | same | `make hold-buffers` |
 | hold cells needed at no corner (+5.7 ps) | reported by class | 917: memory 814, SI 55, data 40, mixed 8 | same | `make hold-buffers` |
 | ECO budget | at most 4% of 71,740 (2,869) | | 21 Vt swaps | `frozen`, `make check-eco-budget` |
 | size cases | pass on the RTL and both final netlists | bench and `gatesim` pass | `gatesim` passes | `signoff` |
@@ -391,6 +389,8 @@ not committed.
 | `make eco-revision` | the ECO rounds of the 940 ps revision on the base's final database (`eco/`) |
 | `make outlook` | the final database timed at 940 ps, at SS and FF |
 | `make project-checks` | scan shift, four-state reset, clock (spare flops as sinks of the ungated branch), utilization, SLVT share and latency checks |
+| `make images` | layout pictures of the placed and final base with the spare groups marked, into `runs/images` |
+| `make fanout-in-first` | loads of `u_parser.in_first`'s net through its buffers, and whether the size verdict is among them |
 | `make hold-buffers` | hold cells and hold buffers by endpoint class at every stage, and those of the final database needed at each corner against +5.7 ps |
 | `make signoff` | the base to its GDS, its `signoff` and project checks, then the 940 ps revision's rounds, `signoff` and project checks |
 | `make signoff-base` | the base alone: `signoff` on `signoff/bolgatanga.toml` and its project checks |
