@@ -123,7 +123,7 @@ release 1.4 base (run r15)          SDFHx4    130      yes
 
 In release 1.4 the verdict loads the net from synthesis on (22 loads in the
 sequencer, against 15 in release 1.2), and the repairs sized the register
-up from the ``SDFHx1`` of the scan netlist. No path from it is among the SS worst paths, and round 0 at
+up from the ``SDFHx1`` of the scan netlist. None of the five worst SS paths in sign-off's report passes through it, and round 0 at
 940 ps fails at 6 endpoints inside the upsampler, not at 32.
 
 Hold cells
