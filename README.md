@@ -199,7 +199,35 @@ from `u_parser.in_first` through its buffered net, which the patch's size
 verdict mux now also loads, to the upsampler's window registers; the same
 paths fail at 940 ps in round 0, and the round's swaps mend them.
 
-## Changes since release 1.2
+## Changes in release 1.4
+
+- `rtl/`, the model and the case generator hold the size check, and the
+  base's own bench runs the `size` case; `eco/fix/`,
+  `signoff/bolgatanga_fix.toml`, the base identity check and the functional
+  revision's make targets are gone from `main`.
+- `flow/spares.tcl` creates the spare groups after global placement (the
+  specification's section Spare cells); gates and ties get `dont_touch`,
+  spare flops hang on the ungated `clk` branch and join the scan chains,
+  and no chain ends on a spare flop, so that placement repair does not
+  resize one.
+- The tree stage splits each clock leaf whose sinks span more than 60 um
+  (half perimeter) with a copy of its buffer on the same parent net, for
+  the clock slew at TT.
+- The SI hold margin at global route is 10.5 ps, the 8 ps aim plus the
+  90th percentile of the SI class's loss in run r09 (design review F6).
+- `make check-spares` and `make check-spares-stages` check the spares on
+  each database, with a `[[fault]]` entry on a database with one spare
+  removed; `scripts/spare_list.tcl` writes the spare list into each
+  hand-off folder.
+- `make hold-buffers` reports hold cells by class at every stage and those
+  needed at no corner against +5.7 ps; `make images` draws the spare
+  groups; `make fanout-in-first` records the loads of `u_parser.in_first`'s
+  net (design review G1).
+- The 940 ps ECO budget counts the new base's 71,740 placed standard cells
+  (2,869); the fault builds that swap or touch cells leave `dont_touch`
+  cells alone.
+
+## Changes in release 1.3
 
 - `eco/fix/rtl.patch`, `eco/fix/model.patch`: the size check in the
   thumbnail capture, the estimator and the frame sequencer, `STATUS` bit 6,
@@ -226,18 +254,18 @@ paths fail at 940 ps in round 0, and the round's swaps mend them.
 
 ## Hand-off
 
-`make handoff` writes `build/handoff/bolgatanga_980` from the functional
-revision and `build/handoff/bolgatanga_940` from the 940 ps revision, each
-with the routed database and DEF, GDS, final netlist, abstract LEF, Liberty
-and SPEF at SS, TT and FF, the SDC of both modes, the limits and sign-off
-configuration, the ECO scripts, the runs table and a manifest of every file
-with its SHA-256. The LEF, Liberty and SDC of both deliverables are kept in
-`views/980` and `views/940`, and `signoff` checks them against a rebuild.
-`doc/integration.rst` describes the contents and what the SoC must match.
-The manifests of the release run's hand-off are `runs/r13_handoff_980.txt`
-and `runs/r13_handoff_940.txt`. Every file line in them, the SPEF views
-included, has the checksum of run r12's (`runs/r12_handoff_*.txt`), since
-the SPEF header no longer carries a date.
+`make handoff` writes `build/handoff/bolgatanga_980` from the base and
+`build/handoff/bolgatanga_940` from the 940 ps revision, each with the
+routed database and DEF, GDS, final netlist, spare list
+(`layout/spares.txt`), abstract LEF, Liberty and SPEF at SS, TT and FF, the
+SDC of both modes, the limits and sign-off configuration, the ECO scripts,
+the runs table and a manifest of every file with its SHA-256. The LEF,
+Liberty and SDC of both deliverables are kept in `views/980` and
+`views/940`, and `signoff` checks them against a rebuild.
+`doc/integration.rst` describes the contents, what the SoC must match, and
+how the spare list serves a metal-only fix. Release 1.4's manifests of run
+r15 are `runs/r15_handoff_980.txt` and `runs/r15_handoff_940.txt`; release
+1.3's, of its clean release run, are `runs/r13_handoff_*.txt`.
 
 ## Closed and open
 
@@ -343,14 +371,18 @@ unchanged, which `signoff` could not sign off as an ECO. Its records are
 ## RTL freeze
 
 The RTL is frozen as of run r05. After this point an RTL change needs a
-reason from a report, a review or a failing test. Release 1.3's size check
-changes the RTL only through the patch in `eco/fix/`, made after layout
-freeze as a functional ECO, so `rtl/` is still the frozen RTL of the base. Run r06 changed synthesis,
-not the RTL: arrays keep their register names and the output's `tuser` bits
-keep their own flops. The netlist of run r06 has 65,325 cells (7,448 flops)
-and 8,694 um2 of standard cells with scan flops, which with 13,218 um2 of
-macros give at 54% utilization the same outline as run r05: a core of 183.60
-x 220.32 um and a die of 187.92 x 224.64 um (42,214 um2).
+reason from a report, a review or a failing test. It has changed once
+since: the thumbnail size check, whose reason is the `size` case that
+fails on release 1.2's RTL (run r12). Release 1.3 carried it as a
+functional ECO patch on release 1.2's layout; release 1.4 has it in `rtl/`,
+the model and the case generator, and the specification's list of RTL
+changes says which releases have it. Run r06 changed synthesis, not the
+RTL: arrays keep their register names and the output's `tuser` bits keep
+their own flops. The netlist of run r06 has 65,325 cells (7,448 flops) and
+8,694 um2 of standard cells with scan flops, which with 13,218 um2 of
+macros give at 54% utilization the same outline as run r05: a core of
+183.60 x 220.32 um and a die of 187.92 x 224.64 um (42,214 um2). Release
+1.4 keeps that outline; its synthesis gives 65,235 cells (run r15).
 
 ## Limits
 
