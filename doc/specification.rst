@@ -880,7 +880,10 @@ Clock tree
   the memory's clock arrives with the registers that exchange data with it:
   a simple model of wire and buffer delay makes the first choice, and four
   rounds of estimated timing correct it. At the clock tree of run r05 every
-  memory is within 18 ps of its registers at SS.
+  memory is within 18 ps of its registers at SS. In run r15 the earliest
+  clock pin at SS is a memory's (line buffer 4, 224.7 ps, 4.8 ps before
+  the earliest register), so the memory feed sets the skew of 80.0 ps; the
+  register clock pins alone span 75.2 ps.
 
   ============================================ ========== =========
   clock target, every corner                   limit      planned
@@ -942,10 +945,13 @@ Timing budgets
   times its area, so about 1.3 cells per memory input pin meet the macros'
   50 ps hold time where release 1.1 needed about 3.7 buffers. The clock-tree
   stage repairs hold with 5 ps of margin on placement parasitics. Global
-  route repairs each class of endpoint with its own margin, the worst loss
-  of hold slack of that class between global route and the extracted
-  database in run r09: 17 ps at memory inputs, 14.5 ps at SI pins and
-  8.5 ps at other register inputs and ports. The post-route threshold swaps
+  route repairs each class of endpoint with its own margin. Memory inputs
+  take 17 ps and other register inputs and ports 8.5 ps, the worst loss of
+  hold slack of that class between global route and the extracted database
+  in run r09. SI pins take 10.5 ps, the 8 ps aim plus the 90th percentile
+  of the class's loss in run r09 (2.1 ps at FF), rounded up; releases 1.2
+  and 1.3 used the class's worst loss, 14.5 ps, and most of the SI hold
+  cells that it added were needed at no corner (design review F6). The post-route threshold swaps
   and the hold ECO stage take every endpoint within 8 ps of a miss, which is
   release 1.1's FF hold at sign-off (5.7 ps) and about 2 ps of error between
   the flow's timing and sign-off's.
