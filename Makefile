@@ -303,7 +303,9 @@ SIGNOFF_OUT := $(BUILD)/signoff/bolgatanga
 SIGNOFF_STEPS := signoff-run base-checks signoff-eco-run eco-checks
 
 .PHONY: signoff signoff-run signoff-base base-checks
-signoff-run: $(FINAL_GDS) views-980
+# The fault gated_spare_flop reads the spare flop list, which the project checks would otherwise
+# write only after this step; a clean build therefore makes it first.
+signoff-run: $(FINAL_GDS) views-980 $(SPARE_FLOPS)
 	$(SIGNOFF) run signoff/bolgatanga.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 # project checks on the base; the clock check confirms that each spare flop hangs on the ungated
