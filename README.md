@@ -10,7 +10,9 @@ check, made by a functional ECO on the signed-off layout of release 1.2, and
 a 940 ps revision made from it by timing ECO on the routed database. The
 head of `main` is release 1.4, the next stepping's base, with the size check
 in its RTL and spare cells in its placement. Both of its revisions pass
-sign-off with `--record` (run r15); its clean release run is still to come.
+sign-off with `--record` (run r15). Its clean release run (run r16) failed
+the base's `faults` check on an order fault in the make file, now fixed, so
+release 1.4 is not yet signed off.
 
 <img src="runs/images/routed_small.png" alt="routed layout" width="240">
 
@@ -21,7 +23,7 @@ recorded in `runs/`, the ECO rounds in `runs/eco.rst`.
 
 ## Status
 
-### Release 1.4 (recorded, clean run to come)
+### Release 1.4 (not yet signed off)
 
 The head of `main` rebuilds the base as for a new stepping. The RTL, model
 and case generator hold the size check, so the base's own bench runs the
@@ -36,12 +38,25 @@ percentile of the SI class's loss in run r09 (2.1 ps at FF).
 
 Run r15 (`runs/r15_spare_base_record.rst`, flow of commit db90aeb, sign-off
 at commits f4c0feb and 00edf98) is the `--record` run of both revisions.
-The clean `--release` run of one commit is still to be made, so release 1.4
-is not signed off and release 1.3 stays the signed-off release.
+Run r16 (`runs/r16_clean_release.rst`) is the clean `--release` run of
+commit a31a232, whose flow is db90aeb's: one clean checkout, an empty build
+folder, `make signoff SIGNOFF_FLAGS=--release SIGNOFF_ECO_FLAGS=--release`
+and `make handoff` on eight threads in 3 h 42 min 39 s. Every database,
+the GDS, the views and the spare list came out equal by checksum to run
+r15's, so the figures below hold for both runs. The 940 ps revision passed,
+but the base's sign-off failed `faults`: the fault `gated_spare_flop` reads
+the spare flop list, which `make signoff` wrote only in the project checks
+after it. Commit 4d47cf8 makes the list first. The checkout also lay where
+`lock` found nothing to compare. Run r16's databases, signed off again from
+a checkout of 4d47cf8 where `lock` compares, pass with `--release` (table).
+A release is one clean run of one commit, so release 1.4 is not signed off
+and release 1.3 stays the signed-off release.
 
-| target | limit | 980 ps base (r15) | 940 ps revision (r15) | where |
+| target | limit | 980 ps base (r15, r16) | 940 ps revision (r15, r16) | where |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--record`, 30 passed (second run) | SIGNOFF PASS with `--record`, 31 passed | `signoff` |
+| sign-off verdict, clean release run (r16, a31a232) | SIGNOFF PASS with `--release` | SIGNOFF FAIL: 29 passed, `faults` failed (one fault's input not yet made); `lock` not compared | SIGNOFF PASS, 31 passed; `lock` not compared | `signoff` |
+| sign-off verdict, r16's databases at 4d47cf8 | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 passed (`lock`, `faults` 7 of 7, `record`) | SIGNOFF PASS, 32 passed (`lock`, `record`) | `signoff` |
+| sign-off verdict, `--record` (r15) | | SIGNOFF PASS, 30 passed (second run) | SIGNOFF PASS, 31 passed | `signoff` |
 | setup WNS, SS / TT / FF | no violation | +34.7 / +222.0 / +293.7 ps | +2.6 / +189.2 / +271.7 ps (TT and FF from round 1) | `signoff`, `runs/eco.rst` |
 | hold WNS, both modes, SS / TT / FF | FF at least +5.7 ps | +22.7 / +14.1 / +7.8 ps | +22.7 / +14.1 / +7.8 ps | `signoff` |
 | clock insertion, SS / TT / FF | at most 350 ps | 304.7 / 250.1 / 223.4 ps | same tree | `make check-clock` |
@@ -57,13 +72,16 @@ is not signed off and release 1.3 stays the signed-off release.
 | IR drop VDD / VSS | at most 3% | 2.21% / 1.71% | 2.30% / 1.77% | `signoff` |
 | SLVT share | at most 35% | 13.8% (9,885 of 71,740) | 13.8% (9,906) | `make check-vt` |
 | die | unchanged | 42,214 um2 | 42,214 um2 | `signoff` goals |
+| clean release run | at most about 4.5 h on eight threads | 3 h 42 min 39 s for `make signoff` (base to GDS 2 h 5 min 43 s) | same run | run r16 |
 
 Open for release 1.4:
-- The clean `--release` run of one commit, with its stage times (G5), and
-  the hand-off manifests from it.
+- The clean `--release` run of the head of `main` that passes both
+  revisions, from a checkout where `lock` compares, with its hand-off
+  manifests. It takes the first four hours of a session.
 - Clock skew at SS is 80.0 ps, at the limit with no margin. The earliest
-  pin is a memory clock pin, so the choice of the memories' feed nets at the
-  tree stage sets it.
+  pin is one memory clock pin (line buffer 4, 224.7 ps, 4.8 ps before the
+  earliest register), so the memories' feed nets at the tree stage set it;
+  the register clock pins alone span 75.2 ps.
 
 Releases 1.3 and 1.2 are rebuilt from their release commits, each from a
 clean checkout with an empty build folder:
@@ -140,7 +158,8 @@ run of the same database gave SIGNOFF PASS with the same figures.
 ## Release 1.4 against release 1.3
 
 Release 1.3's figures are run r13's (the clean release run); release 1.4's
-are run r15's `--record` runs.
+are run r15's `--record` runs, whose databases run r16 repeated checksum
+for checksum.
 
 | figure | release 1.3 (r13) | release 1.4 (r15) |
 |---|---|---|
@@ -263,9 +282,10 @@ the runs table and a manifest of every file with its SHA-256. The LEF,
 Liberty and SDC of both deliverables are kept in `views/980` and
 `views/940`, and `signoff` checks them against a rebuild.
 `doc/integration.rst` describes the contents, what the SoC must match, and
-how the spare list serves a metal-only fix. Release 1.4's manifests of run
-r15 are `runs/r15_handoff_980.txt` and `runs/r15_handoff_940.txt`; release
-1.3's, of its clean release run, are `runs/r13_handoff_*.txt`.
+how the spare list serves a metal-only fix. Release 1.4's manifests are run
+r15's (`runs/r15_handoff_*.txt`) and those of the clean run r16
+(`runs/r16_handoff_*.txt`), equal on every file line but the runs table;
+release 1.3's, of its clean release run, are `runs/r13_handoff_*.txt`.
 
 ## Closed and open
 
@@ -281,16 +301,21 @@ every corner, utilization, SLVT share, latency, the frozen macros, the ECO
 budget and the spares). Each of these but the reset check has a
 `[[fault]]` entry that makes it fail, so `signoff`'s `faults` check judges
 them. The wrapper proofs of `make formal-e7` carry a run that must find a
-counterexample. Release 1.3 is signed off (run r13), and release 1.4 passes
-sign-off with `--record` for both revisions (run r15).
+counterexample. Release 1.3 is signed off (run r13). Release 1.4 passes
+sign-off with `--record` for both revisions (run r15), and run r16's
+databases pass with `--release` at commit 4d47cf8; its clean release run
+is still to pass.
 
 Open:
 
-- The clean `--release` run of release 1.4 from one commit, its stage
-  times against the 4.5-hour bound (G5), its hand-off manifests and the
-  pictures drawn from it.
-- Clock skew at SS is 80.0 ps, at the limit. The earliest pin is a memory
-  clock pin, so the memories' feed nets set it.
+- Release 1.4's sign-off: a clean `--release` run of the head of `main`
+  that passes both revisions, from a checkout where `lock` compares, and
+  its hand-off manifests. Run r16, the clean run of a31a232, took
+  3 h 42 min 39 s and passed the 940 ps revision, but the base failed
+  `faults` (fixed in 4d47cf8), and `lock` had nothing to compare.
+- Clock skew at SS is 80.0 ps, at the limit. The earliest pin is one
+  memory clock pin, 4.8 ps before the earliest register, so the memories'
+  feed nets set it.
 - Clock slew at TT is 57.0 ps against 60 ps after the leaf split.
 - 814 of the memory class's 1,617 hold cells are needed at no corner,
   since the memory inputs keep their own, larger margin at global route,
@@ -448,4 +473,8 @@ sign-off 27 min. In run r13, the clean release run, the base took 2 h 3 min
 (detailed route 51 min, hold ECO stage 30 min), the functional ECO stage
 32 min, the sign-off of the 980 ps and 940 ps revisions 31 and 28 min, and
 the whole `make signoff` 4 h 31 min; `runs/r13_clean_release.rst` gives
-every stage.
+every stage. In run r16, the clean run of release 1.4's
+commit a31a232, the base took 2 h 6 min to its GDS (detailed route 50 min,
+hold ECO stage 33 min), the base's sign-off 30 min, the 940 ps rounds 9 min
+and its sign-off 26 min, and the whole `make signoff` 3 h 43 min;
+`runs/r16_clean_release.rst` gives every stage.
