@@ -39,11 +39,9 @@ cells touched                                                  21 of 2,869 allow
 ==================================== ========================= =====================
 
 The figures are sign-off's, from run r15, with ``--record``; the clean
-run r16 built the same databases checksum for checksum. Run r16's base
-sign-off failed one check (a fault's input made too late, since fixed), so
-release 1.4 is not yet signed off, and until a clean release run passes,
-release 1.3 (a 980 ps functional revision of the release 1.2 layout and its 940 ps
-revision, neither with spare cells) is the signed-off release. Between the
+release run r17 of commit 098f5d5 built the same databases checksum for
+checksum and signed off both revisions with ``--release``, so release 1.4
+is the signed-off release. Between the
 two revisions, the constraints and timing views differ (the SDC of mode
 ``func`` and the three Liberty models), and so do the database, GDS and
 netlist in the 21 swapped cells. Mode ``shift`` is the same in both.

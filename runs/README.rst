@@ -5,8 +5,8 @@ Each row is a run that decided something. Timing is at the SS corner with
 maximum RC, mode ``func``, 980 ps, 30 ps setup uncertainty and 5% derates
 (10% on the macros), with ideal clocks before the tree. Cells are counted in
 the synthesized netlist. The records below the table give the cause and the
-fix, and ``images/`` holds the layout pictures of run r15's base (run r16's
-clean build drew them byte for byte the same), drawn by
+fix, and ``images/`` holds the layout pictures of run r15's base (the clean
+runs r16 and r17 drew them byte for byte the same), drawn by
 ``make images`` (``scripts/spare_image.py``) with the 56 spare groups marked
 in red: ``placed.png`` from the placed DEF, ``routed.png`` from the final
 DEF, and each at a smaller width. The rounds of the 940 ps ECO
@@ -269,6 +269,19 @@ revision are in `eco.rst <eco.rst>`_.
      - 9,455.9 cells
      - 65,235 synthesis; 71,740 placed, 896 spares, 224 spare ties
      - `r16_clean_release.rst <r16_clean_release.rst>`_
+   * - r17
+     - 098f5d5, clean checkout (release 1.4)
+     - clean release run of release 1.4: every database equal to runs r15
+       and r16; base and 940 ps revision SIGNOFF PASS with ``--release``
+       (31 and 32 checks), 4 h 28 min 56 s
+     - +34.7 (980 ps), +2.6 (940 ps)
+     - 0
+     - +7.8 FF, +14.1 TT, +22.7 SS
+     - 0
+     - 0 router; 0 judged deck markers
+     - 9,455.9 cells
+     - 65,235 synthesis; 71,740 placed, 896 spares, 224 spare ties
+     - `r17_clean_release.rst <r17_clean_release.rst>`_
 
 Cell counts at each ``CURVE_ITERATIONS`` value, from synthesis of the RTL of
 commit 3a2ddb6 with only the package constant changed:

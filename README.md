@@ -5,14 +5,12 @@ seven-layer INT8 network estimates a curve parameter per color from a 60x34
 thumbnail of each frame, and the full frame then goes through a bilinear
 upsampler and a curve pipeline at two pixels per cycle with a fixed latency.
 It is one flat block on ASAP7 with 15 fakeram SRAMs. The signed-off release
-is 1.3 (commit 6bfe41a): a 980 ps revision that carries a thumbnail size
-check, made by a functional ECO on the signed-off layout of release 1.2, and
-a 940 ps revision made from it by timing ECO on the routed database. The
-head of `main` is release 1.4, the next stepping's base, with the size check
-in its RTL and spare cells in its placement. Both of its revisions pass
-sign-off with `--record` (run r15). Its clean release run (run r16) failed
-the base's `faults` check on an order fault in the make file, now fixed, so
-release 1.4 is not yet signed off.
+is 1.4 (commit 098f5d5), the next stepping's base: a 980 ps base with the
+thumbnail size check in its RTL and 896 spare cells in its placement, and a
+940 ps revision made from it by timing ECO on the routed database. Both
+revisions passed sign-off with `--release` in one clean run of that commit
+(run r17). Release 1.3 (commit 6bfe41a) stays rebuildable from its release
+commit.
 
 <img src="runs/images/routed_small.png" alt="routed layout" width="240">
 
@@ -23,10 +21,10 @@ recorded in `runs/`, the ECO rounds in `runs/eco.rst`.
 
 ## Status
 
-### Release 1.4 (not yet signed off)
+### Release 1.4 (signed off)
 
-The head of `main` rebuilds the base as for a new stepping. The RTL, model
-and case generator hold the size check, so the base's own bench runs the
+Release 1.4 rebuilds the base as for a new stepping. The RTL, model and
+case generator hold the size check, so the base's own bench runs the
 `size` case, and the functional revision, `eco/fix/` and the base identity
 check are gone. The base is the 980 ps deliverable again
 (`signoff/bolgatanga.toml`), and the 940 ps revision is made from its final
@@ -36,27 +34,22 @@ section Spare cells) and checked by `make check-spares` at every stage. The
 SI hold margin at global route is 10.5 ps, the 8 ps aim plus the 90th
 percentile of the SI class's loss in run r09 (2.1 ps at FF).
 
-Run r15 (`runs/r15_spare_base_record.rst`, flow of commit db90aeb, sign-off
-at commits f4c0feb and 00edf98) is the `--record` run of both revisions.
-Run r16 (`runs/r16_clean_release.rst`) is the clean `--release` run of
-commit a31a232, whose flow is db90aeb's: one clean checkout, an empty build
-folder, `make signoff SIGNOFF_FLAGS=--release SIGNOFF_ECO_FLAGS=--release`
-and `make handoff` on eight threads in 3 h 42 min 39 s. Every database,
-the GDS, the views and the spare list came out equal by checksum to run
-r15's, so the figures below hold for both runs. The 940 ps revision passed,
-but the base's sign-off failed `faults`: the fault `gated_spare_flop` reads
-the spare flop list, which `make signoff` wrote only in the project checks
-after it. Commit 4d47cf8 makes the list first. The checkout also lay where
-`lock` found nothing to compare. Run r16's databases, signed off again from
-a checkout of 4d47cf8 where `lock` compares, pass with `--release` (table).
-A release is one clean run of one commit, so release 1.4 is not signed off
-and release 1.3 stays the signed-off release.
+Release 1.4 is commit 098f5d5. Run r17 (`runs/r17_clean_release.rst`) is
+its clean release run: one clean checkout of that commit, placed where
+`lock` compares the limits, an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_ECO_FLAGS=--release` and `make handoff` on
+eight threads in 4 h 28 min 56 s. Both revisions end SIGNOFF PASS with
+`--release`, and `signoff/pending` is empty. Every stage's database, the
+GDS and the spare list came out equal by checksum to those of run r15 (the
+`--record` run of both revisions, `runs/r15_spare_base_record.rst`) and of
+run r16 (the clean run of a31a232, whose base failed `faults` on an order
+fault in the make file that commit 4d47cf8 fixed), so the figures below
+hold for all three runs.
 
-| target | limit | 980 ps base (r15, r16) | 940 ps revision (r15, r16) | where |
+| target | limit | 980 ps base (r17) | 940 ps revision (r17) | where |
 |---|---|---|---|---|
-| sign-off verdict, clean release run (r16, a31a232) | SIGNOFF PASS with `--release` | SIGNOFF FAIL: 29 passed, `faults` failed (one fault's input not yet made); `lock` not compared | SIGNOFF PASS, 31 passed; `lock` not compared | `signoff` |
-| sign-off verdict, r16's databases at 4d47cf8 | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 passed (`lock`, `faults` 7 of 7, `record`) | SIGNOFF PASS, 32 passed (`lock`, `record`) | `signoff` |
-| sign-off verdict, `--record` (r15) | | SIGNOFF PASS, 30 passed (second run) | SIGNOFF PASS, 31 passed | `signoff` |
+| sign-off verdict, clean release run of 098f5d5 | SIGNOFF PASS with `--release`, `signoff/pending` empty | SIGNOFF PASS, 31 passed (`lock` 3 of 3, `faults` 7 of 7, `record` 16 of 16); frozen, antenna, levels not applicable | SIGNOFF PASS, 32 passed (`lock` 2 of 2, `frozen` 6 of 6, `goals` 5 of 5, `faults` 2 of 2, `record` 17 of 17); antenna, levels not applicable | `signoff` |
+| project checks | pass | base checks 8 of 8 | ECO checks 7 of 7 | `make signoff` |
 | setup WNS, SS / TT / FF | no violation | +34.7 / +222.0 / +293.7 ps | +2.6 / +189.2 / +271.7 ps (TT and FF from round 1) | `signoff`, `runs/eco.rst` |
 | hold WNS, both modes, SS / TT / FF | FF at least +5.7 ps | +22.7 / +14.1 / +7.8 ps | +22.7 / +14.1 / +7.8 ps | `signoff` |
 | clock insertion, SS / TT / FF | at most 350 ps | 304.7 / 250.1 / 223.4 ps | same tree | `make check-clock` |
@@ -72,19 +65,24 @@ and release 1.3 stays the signed-off release.
 | IR drop VDD / VSS | at most 3% | 2.21% / 1.71% | 2.30% / 1.77% | `signoff` |
 | SLVT share | at most 35% | 13.8% (9,885 of 71,740) | 13.8% (9,906) | `make check-vt` |
 | die | unchanged | 42,214 um2 | 42,214 um2 | `signoff` goals |
-| clean release run | at most about 4.5 h on eight threads | 3 h 42 min 39 s for `make signoff` (base to GDS 2 h 5 min 43 s) | same run | run r16 |
+| clean release run | at most about 4.5 h on eight threads | 4 h 28 min 56 s for `make signoff` (base to GDS 2 h 31 min 29 s) | same run | run r17 |
 
 Open for release 1.4:
-- The clean `--release` run of the head of `main` that passes both
-  revisions, from a checkout where `lock` compares, with its hand-off
-  manifests. It takes the first four hours of a session.
 - Clock skew at SS is 80.0 ps, at the limit with no margin. The earliest
   pin is one memory clock pin (line buffer 4, 224.7 ps, 4.8 ps before the
   earliest register), so the memories' feed nets at the tree stage set it;
   the register clock pins alone span 75.2 ps.
+- Clock slew at TT is 57.0 ps against 60 ps.
+- The clean release run took 4 h 28 min 56 s against the bound of about
+  4.5 hours, on a machine that ran about a quarter slower than run r16's
+  (3 h 42 min 39 s for the same databases); a slower machine would exceed
+  it.
 
-Releases 1.3 and 1.2 are rebuilt from their release commits, each from a
-clean checkout with an empty build folder:
+Each release is rebuilt from its release commit, from a clean checkout
+with an empty build folder:
+
+    git checkout 098f5d5   # release 1.4
+    make signoff SIGNOFF_FLAGS=--release SIGNOFF_ECO_FLAGS=--release && make handoff
 
     git checkout 6bfe41a   # release 1.3
     make signoff SIGNOFF_FIX_FLAGS=--release SIGNOFF_ECO_FLAGS=--release && make handoff
@@ -158,10 +156,10 @@ run of the same database gave SIGNOFF PASS with the same figures.
 ## Release 1.4 against release 1.3
 
 Release 1.3's figures are run r13's (the clean release run); release 1.4's
-are run r15's `--record` runs, whose databases run r16 repeated checksum
-for checksum.
+are run r15's `--record` runs, whose databases the clean runs r16 and r17
+repeated checksum for checksum.
 
-| figure | release 1.3 (r13) | release 1.4 (r15) |
+| figure | release 1.3 (r13) | release 1.4 (r15, r17) |
 |---|---|---|
 | revision at 980 ps | functional revision (release 1.2 base with the patch) | base, resynthesized with the size check |
 | cells in the synthesized netlist | 65,235 (patched synthesis) | 65,235 |
@@ -282,9 +280,8 @@ the runs table and a manifest of every file with its SHA-256. The LEF,
 Liberty and SDC of both deliverables are kept in `views/980` and
 `views/940`, and `signoff` checks them against a rebuild.
 `doc/integration.rst` describes the contents, what the SoC must match, and
-how the spare list serves a metal-only fix. Release 1.4's manifests are run
-r15's (`runs/r15_handoff_*.txt`) and those of the clean run r16
-(`runs/r16_handoff_*.txt`), equal on every file line but the runs table;
+how the spare list serves a metal-only fix. Release 1.4's manifests are those of
+its clean release run r17 (`runs/r17_handoff_*.txt`), equal to runs r15's and r16's on every file line but the runs table, which each run's commit had extended;
 release 1.3's, of its clean release run, are `runs/r13_handoff_*.txt`.
 
 ## Closed and open
@@ -301,22 +298,18 @@ every corner, utilization, SLVT share, latency, the frozen macros, the ECO
 budget and the spares). Each of these but the reset check has a
 `[[fault]]` entry that makes it fail, so `signoff`'s `faults` check judges
 them. The wrapper proofs of `make formal-e7` carry a run that must find a
-counterexample. Release 1.3 is signed off (run r13). Release 1.4 passes
-sign-off with `--record` for both revisions (run r15), and run r16's
-databases pass with `--release` at commit 4d47cf8; its clean release run
-is still to pass.
+counterexample. Release 1.4 is signed off: both revisions pass with
+`--release` in its clean release run (run r17, commit 098f5d5). Release
+1.3 was signed off in run r13.
 
 Open:
 
-- Release 1.4's sign-off: a clean `--release` run of the head of `main`
-  that passes both revisions, from a checkout where `lock` compares, and
-  its hand-off manifests. Run r16, the clean run of a31a232, took
-  3 h 42 min 39 s and passed the 940 ps revision, but the base failed
-  `faults` (fixed in 4d47cf8), and `lock` had nothing to compare.
 - Clock skew at SS is 80.0 ps, at the limit. The earliest pin is one
   memory clock pin, 4.8 ps before the earliest register, so the memories'
   feed nets set it.
 - Clock slew at TT is 57.0 ps against 60 ps after the leaf split.
+- The clean release run's time, 4 h 28 min 56 s (run r17), is within the
+  bound of about 4.5 hours by one minute on that machine.
 - 814 of the memory class's 1,617 hold cells are needed at no corner,
   since the memory inputs keep their own, larger margin at global route,
   which this release did not revisit.
@@ -331,6 +324,27 @@ Open:
   reached at three curve iterations.
 - Figures on paths through the fakeram macros are estimates, since their
   timing views are typical only.
+
+## Release 1.4
+
+Release 1.4 is commit 098f5d5: its sources, flow, sign-off configurations,
+views and recorded figures. Later commits change only records and
+documents. Run r17 checked out that commit into a clean folder, placed
+where `lock` compares the limits, with an empty build folder and ran `make
+signoff SIGNOFF_FLAGS=--release SIGNOFF_ECO_FLAGS=--release` (4 h 28 min 56 s
+on eight threads, `signoff: 4 passed, 0 failed`) and `make handoff` (32 s).
+
+- 980 ps base: SIGNOFF PASS with `--release`, 31 checks passed (`lock`
+  3 of 3, `faults` 7 of 7, `record` 16 of 16) and 3 with nothing to judge
+  (frozen, antenna, levels); base checks 8 of 8.
+- 940 ps revision: SIGNOFF PASS with `--release`, 32 checks passed
+  (`lock` 2 of 2, `frozen` 6 of 6, `goals` 5 of 5, `faults` 2 of 2,
+  `record` 17 of 17) and 2 with nothing to judge (antenna, levels); ECO
+  checks 7 of 7; 21 cells touched, of 2,869 allowed.
+- `signoff/pending` is empty for both.
+- Every stage's database, the GDS and the spare list equal run r15's and
+  run r16's by SHA-256. The hand-off manifests are
+  `runs/r17_handoff_980.txt` and `runs/r17_handoff_940.txt`.
 
 ## Release 1.3
 
@@ -477,4 +491,9 @@ every stage. In run r16, the clean run of release 1.4's
 commit a31a232, the base took 2 h 6 min to its GDS (detailed route 50 min,
 hold ECO stage 33 min), the base's sign-off 30 min, the 940 ps rounds 9 min
 and its sign-off 26 min, and the whole `make signoff` 3 h 43 min;
-`runs/r16_clean_release.rst` gives every stage.
+`runs/r16_clean_release.rst` gives every stage. In run r17, the clean release run of
+release 1.4 (commit 098f5d5), on a machine that ran about a quarter slower,
+the base took 2 h 31 min to its GDS (detailed route 63 min, hold ECO stage
+35 min), the base's sign-off 36 min, the 940 ps rounds 10 min and its
+sign-off 30 min, and the whole `make signoff` 4 h 29 min;
+`runs/r17_clean_release.rst` gives every stage.
