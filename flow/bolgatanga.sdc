@@ -47,10 +47,11 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 if {$mode eq "func"} {
   # Scan shift is off in the functional mode, which holds every scan mux and clock gate test enable low.
   set_case_analysis 0 [get_ports scan_en]
-} else {
-  # Scan shift mode holds scan_en high, so every scan flop loads its SI pin and every clock gate is open.
-  set_case_analysis 1 [get_ports scan_en]
 }
+# Mode shift leaves scan_en free, an ordinary input with the shift budget. With the test enable held
+# at 1 the platform's clock gate views pass no clock edge in OpenSTA, and the registers behind the
+# gates would have no setup or hold check. Free, it times both the D and the SI paths of every flop
+# at 10 ns, and its own net to every SE pin.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -49,6 +49,8 @@ module bolgatanga
   logic status_full;
   logic frame_last_line;
   logic next_set_busy;
+  logic start_last_line;
+  logic start_set_busy;
 
   stream_parser u_parser (
     .clk            (clk),
@@ -63,6 +65,8 @@ module bolgatanga
     .status_full    (status_full),
     .frame_last_line(frame_last_line),
     .next_set_busy  (next_set_busy),
+    .start_last_line(start_last_line),
+    .start_set_busy (start_set_busy),
     .in_valid       (in_valid),
     .in_kind        (in_kind),
     .in_first       (in_first),
@@ -75,6 +79,7 @@ module bolgatanga
   // registers
   logic [12:0]     frame_width;
   logic [11:0]     frame_height;
+  logic [11:0]     frame_height_next;
   logic [5:0]      thumb_width;
   logic [5:0]      thumb_height;
   logic [15:0]     step_x;
@@ -109,6 +114,7 @@ module bolgatanga
     .in_cfg_open  (in_cfg_open),
     .frame_width  (frame_width),
     .frame_height (frame_height),
+    .frame_height_next(frame_height_next),
     .thumb_width  (thumb_width),
     .thumb_height (thumb_height),
     .step_x       (step_x),
@@ -190,11 +196,14 @@ module bolgatanga
     .in_last        (in_last),
     .frame_width    (frame_width),
     .frame_height   (frame_height),
+    .frame_height_next(frame_height_next),
     .estimate_done  (estimate_done),
     .thumb_good     (thumb_good),
     .target_bank    (target_bank),
     .frame_last_line(frame_last_line),
     .next_set_busy  (next_set_busy),
+    .start_last_line(start_last_line),
+    .start_set_busy (start_set_busy),
     .pixel_error    (pixel_error),
     .frame_error    (frame_error),
     .status_flags   (status_flags),

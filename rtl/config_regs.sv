@@ -18,6 +18,7 @@ module config_regs
 
   output logic [12:0] frame_width,
   output logic [11:0] frame_height,
+  output logic [11:0] frame_height_next,
   output logic [5:0]  thumb_width,
   output logic [5:0]  thumb_height,
   output logic [15:0] step_x,
@@ -76,6 +77,9 @@ module config_regs
   assign index_shift = (index[7:3] == REG_LAYER_SHIFT[7:3]) & (index[2:0] != 3'd7);
   assign index_known = (index <= REG_PHASE_Y) | index_shift;
   assign index_read_only = index <= REG_FRAME_ERRORS;
+
+  // FRAME_HEIGHT after this edge, for a frame that starts at the pins behind a write
+  assign frame_height_next = (reg_write & (index == REG_FRAME_HEIGHT)) ? in_data[11:0] : frame_height;
 
   // geometry registers
   always_ff @(posedge clk) begin

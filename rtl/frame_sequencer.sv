@@ -17,6 +17,7 @@ module frame_sequencer
   input  logic [12:0] frame_width,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [11:0] frame_height,
+  input  logic [11:0] frame_height_next,
 
   input  logic        estimate_done,
   input  logic        thumb_good,
@@ -24,6 +25,8 @@ module frame_sequencer
   output logic        target_bank,
   output logic        frame_last_line,
   output logic        next_set_busy,
+  output logic        start_last_line,
+  output logic        start_set_busy,
   output logic        pixel_error,
   output logic [1:0]  frame_error,
   output logic [6:0]  status_flags,
@@ -199,6 +202,12 @@ module frame_sequencer
 
   assign running_after = thumb_close || (estimate_running && !estimate_done);
   assign next_set_busy = running_after && !thumb_close && (estimate_bank == next_bank_after);
+
+  // A beat at the pins that starts a frame ends it at once when the frame has one line. The
+  // frame after it reads the bank of the newest good close, and any estimate running after the
+  // stage-0 beat writes exactly that bank, so the set is busy whenever an estimate runs.
+  assign start_last_line = frame_height_next == 12'd1;
+  assign start_set_busy = good_close || (estimate_running && !estimate_done);
 
   always_comb begin
     if (frame_start) begin

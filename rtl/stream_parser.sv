@@ -20,6 +20,8 @@ module stream_parser
   input  logic        status_full,
   input  logic        frame_last_line,
   input  logic        next_set_busy,
+  input  logic        start_last_line,
+  input  logic        start_set_busy,
 
   output logic        in_valid,
   output logic [1:0]  in_kind,
@@ -88,9 +90,14 @@ module stream_parser
   assign hold_next = hold_valid ? ~release_hold : take & pin_wait;
 
   // frame-end hold: once the last pixel of a frame is in, the next frame must not
-  // start while its own map set is still being computed
+  // start while its own map set is still being computed. A beat with tuser[2] belongs
+  // to a new frame, so it is judged by that frame's terms, not the active frame's.
+  logic frame_end_wait;
+
+  assign frame_end_wait = pin_first ? start_last_line & start_set_busy
+                                    : frame_last_line & next_set_busy;
   assign frame_hold_next = frame_hold ? next_set_busy
-                         : take & (pin_kind == KIND_PIXEL) & s_axis_tlast & frame_last_line & next_set_busy;
+                         : take & (pin_kind == KIND_PIXEL) & s_axis_tlast & frame_end_wait;
 
   assign ready_next = ~rst & ~hold_next & ~frame_hold_next;
 
