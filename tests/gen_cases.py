@@ -152,10 +152,10 @@ def standard_weights(seed, thumbnail):
 # Case builder
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, model=bm.Model):
         self.name = name
         self.rng = np.random.default_rng(seed)
-        self.model = bm.Model()
+        self.model = model()
         self.ops = []
         self.full_rate = False
         self.extreme_share = 0.05
@@ -953,7 +953,7 @@ def random_mix():
 
 
 def size_check():
-    case = Case("size", 12)
+    case = Case("size", 12, model=TimedModel)
     network = small_network(12)
     words, shifts = network
     other_words, other_shifts = small_network(120)
@@ -1101,7 +1101,152 @@ def size_check():
     case.frame(32, 24)
     case.frame(32, 24)
     case.read_registers([bm.STATUS, bm.PIXEL_ERRORS, bm.FRAME_ERRORS])
+
+    # The frame-end wait when the beat at the port starts a frame. The bench takes at most twelve
+    # runs, and the data of the older cases is fixed, so these rounds follow the size rounds.
+    frame_end_waits(case)
     return case
+
+
+class TimedModel(bm.Model):
+    """The model, told by the case that a frame starts while its map set is being computed."""
+
+    def __init__(self):
+        self.start_inside_estimate = False
+        super().__init__()
+
+    # The frame starts at once, counts a frame error and passes with a = 0, as the model
+    # would do for an invalid bank. The estimate goes on, so its bank is valid afterwards.
+    def _start_frame(self):
+        if not self.start_inside_estimate:
+            super()._start_frame()
+            return
+        self.start_inside_estimate = False
+        bank = self.next_bank
+        assert self.estimate_pending == bank and self.newest_bank is None
+        valid = self.valid[bank]
+        self.estimate_pending = None
+        self.valid[bank] = False
+        super()._start_frame()
+        self.valid[bank] = valid
+        self.estimate_pending = bank
+        self._count_frame_error()
+
+
+def frame_end_waits(case):
+    case.extreme_share = 0
+    model = case.model
+    words, shifts = network_for(13, 1, 1)
+    case.write_weights(words)
+
+    def configure(frame_width, frame_height, phase):
+        case.write_shifts(shifts)
+        case.write_registers([
+            (bm.THUMB_WIDTH, 1),
+            (bm.THUMB_HEIGHT, 1),
+            (bm.FRAME_WIDTH, frame_width),
+            (bm.FRAME_HEIGHT, frame_height),
+            (bm.STEP_X, 8192),
+            (bm.STEP_Y, 8192),
+            (bm.PHASE_X, phase & 0xFFFFFF),
+            (bm.PHASE_Y, phase & 0xFFFFFF),
+        ])
+
+    # A large parameter in every color, so that an enhanced beat shows
+    def one_pixel_thumbnail():
+        while True:
+            image = case.scene(1, 1)
+            maps = bm.estimate(image, words, shifts).reshape(-1)
+            if (np.abs(maps) >= 16).all():
+                break
+        case.send(thumbnail_data(*image[0, 0]), 5, 1)
+        return maps
+
+    def sent_pixels():
+        return case.ops[-1][4] & 0x3FFFFFFF_3FFFFFFF
+
+    def enhanced_frame(maps):
+        bank = model.next_bank
+        case.pixel(first=True, last=True, gap=0)
+        assert model.last_bank == bank and model.frame is None
+        assert (model.maps[bank, :, 0] == maps).all()
+        assert model.pixels[-1][3] != sent_pixels()
+
+    def one_line_frames(maps):
+        case.mark(1)
+        for _ in range(4):
+            enhanced_frame(maps)
+        case.mark(2)
+
+    # One-line frame right behind a 1x1 thumbnail, read from the invalid bank after reset. The next
+    # frame waits for the estimate at the port, since a pixel beat never waits.
+    for idle in (0, 1, 3, 40):
+        case.drain()
+        case.reset(4)
+        configure(2, 1, 0)
+        maps = one_pixel_thumbnail()
+        errors = model.frame_errors
+        case.pixel(first=True, last=True, gap=idle)
+        assert model.last_bank == 0 and not model.valid[0]
+        assert model.pixels[-1][3] == sent_pixels()
+        one_line_frames(maps)
+        assert model.frame_errors == errors
+        case.read_registers([bm.FRAME_ERRORS, bm.PIXEL_ERRORS, bm.STATUS])
+
+    # FRAME_HEIGHT written in the beat ahead of the frame's first beat, first down to one line,
+    # then up from one line, where the second line's beat must not wait
+    case.write_registers([(bm.FRAME_HEIGHT, 4)])
+    errors = model.frame_errors
+    maps = one_pixel_thumbnail()
+    case.write_registers([(bm.FRAME_HEIGHT, 1)], gap=0)
+    case.pixel(first=True, last=True, gap=0)
+    one_line_frames(maps)
+
+    maps = one_pixel_thumbnail()
+    case.write_registers([(bm.FRAME_HEIGHT, 2)], gap=0)
+    case.mark(1)
+    case.pixel(first=True, last=True, gap=0)
+    case.pixel(last=True, gap=0)
+    case.mark(2)
+    assert model.frame is None
+    for _ in range(2):
+        case.mark(1)
+        bank = model.next_bank
+        case.pixel(first=True, last=True, gap=0)
+        assert model.pixels[-1][3] != sent_pixels()
+        case.pixel(last=True, gap=0)
+        case.mark(2)
+        assert (model.maps[bank, :, 0] == maps).all()
+    assert model.frame_errors == errors
+    case.read_registers([bm.FRAME_ERRORS, bm.PIXEL_ERRORS, bm.STATUS])
+
+    # A frame cut in its last line by a one-beat first line, while the thumbnail ahead of the cut
+    # frame is still estimated. No frame ends at the cut, so the port stays ready throughout.
+    configure(8, 8, -28672)
+    maps = one_pixel_thumbnail()
+    errors = model.frame_errors
+    case.mark(1)
+    close = len(case.ops)
+    case.frame(8, 8, stop=(7, 0), gap=0)
+
+    # Taken at full rate, the cutting beat comes 29 cycles after the close, well inside the
+    # 403 cycles of a 1x1 estimate
+    assert len(case.ops) - close + 1 < 403
+    model.start_inside_estimate = True
+    case.frame(8, 8, lines={0: 1}, gap=0)
+    assert all(op[0] == OP_BEAT and op[1] == 0 for op in case.ops[close:])
+    assert model.frame_errors == errors + 2 and model.frame is None
+    bank = model.last_bank
+    assert (model.maps[bank, :, 0] == maps).all()
+    assert all(beat[3] == op[4] & 0x3FFFFFFF_3FFFFFFF
+               for beat, op in zip(model.pixels[-29:], case.ops[-29:]))
+    case.mark(2)
+
+    # The next frame waits for that estimate and reads its maps
+    case.frame(8, 8, gap=0)
+    assert model.last_bank == bank
+    assert model.pixels[-1][3] != case.ops[-1][4] & 0x3FFFFFFF_3FFFFFFF
+    case.read_registers([bm.FRAME_ERRORS, bm.PIXEL_ERRORS, bm.STATUS])
 
 
 CASES = {
