@@ -5,8 +5,8 @@
 #
 # One corner a session, as sign-off times them, since with several corners loaded the fast corner
 # would be timed with slow delays. Setup is read in mode func, hold in mode func with scan_en held at
-# 0 and again with it released, which adds the shift paths from QN to SI (mode shift has the same
-# minimum port delays, and a session in mode shift itself leaves the gated registers untimed).
+# 0 and again with it released, which adds the shift paths from QN to SI (mode shift, which leaves
+# scan_en free, has the same minimum port delays).
 #
 # ET_OUT.tsv holds one summary line per check and state of scan_en, the failing setup endpoints
 # grouped by start and end unit, and, for every cell whose worst hold slack through an output pin is

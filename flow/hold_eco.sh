@@ -6,7 +6,7 @@
 # 1. The post-route database is extracted once, and each endpoint within the margin of a hold miss is
 #    listed at SS, TT and FF, one corner a session, in mode func with scan_en released, which
 #    times the shift paths too (flow/hold_endpoints.tcl).
-# 2. flow/hold_eco.tcl puts a delay cell on each listed endpoint and routes the changed nets.
+# 2. flow/hold_eco.tcl puts a chain of delay cells on each listed endpoint and routes the changed nets.
 # 3. The new database is extracted and timed in the same three sessions, with no margin, and the table
 #    of both timings goes to ECO_DIR/summary.txt.
 # Any session that fails, and any list without its summary line, stops the stage.
@@ -67,7 +67,7 @@ time_database() {
 
 mkdir -p "$eco_dir"
 time_database "$input_db" before "$margin"
-ECO_DB=$input_db ECO_DIR=$eco_dir ECO_ENDPOINTS="$eco_dir/before_*.tsv" \
+ECO_DB=$input_db ECO_DIR=$eco_dir ECO_ENDPOINTS="$eco_dir/before_*.tsv" ECO_HOLD_MARGIN=$margin \
   $openroad $flow_dir/hold_eco.tcl > "$eco_dir/eco.log" 2>&1 || { tail -20 "$eco_dir/eco.log"; exit 1; }
 time_database "$eco_dir/bolgatanga.odb" after 0
 

@@ -7,13 +7,14 @@
 # the endpoints within the stage's margin of a hold miss on extracted RC. This session extracts
 # nothing, since extraction drops the router's patches from the database in memory.
 #
-# Each endpoint in any file gets one delay cell on its data pin, unless the setup slack at that pin
-# in mode func at SS is below the setup guard: a delay cell adds about 40 ps at SS, and such an
-# endpoint is listed instead. Only the new cells move, and the nets whose pins changed lose their
-# wires, so that the incremental global route and the detailed router route them afresh; keeping
-# those wires stopped the router on a connectivity error (DRT-0206) in run r05. On run r06's
-# post-route database the same edit took the one hold miss from -5.4 to +14.2 ps at FF, and the
-# router finished with no marker.
+# Each endpoint in any file gets a chain of delay cells on its data pin, long enough to bring its
+# hold slack at every corner to the stage's margin, unless the setup slack at that pin in mode func
+# at SS is below the setup guard plus 40 ps for each cell past the first: a delay cell adds up to
+# about 40 ps at SS, and such an endpoint is listed instead. Only the new cells move, and the nets
+# whose pins changed lose their wires, so that the incremental global route and the detailed router
+# route them afresh; keeping those wires stopped the router on a connectivity error (DRT-0206) in
+# run r05. On run r06's post-route database one cell took the one hold miss from -5.4 to +14.2 ps at
+# FF, and the router finished with no marker.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/config.tcl
@@ -25,13 +26,20 @@ set out_dir $::env(ECO_DIR)
 file mkdir $out_dir
 set setup_guard [expr {[info exists ::env(ECO_SETUP_GUARD)] ? $::env(ECO_SETUP_GUARD) : 60.0}]
 set delay_cell HB1xp67_ASAP7_75t_R
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8.0}]
+set longest_chain 4
+
+# One delay cell added 32, 21 and 15 ps at SS, TT and FF on the scan_en paths to SE of run r18,
+# where the input buffer of scan_en drove SE pins near the port directly. The chain length is
+# reckoned with 30, 20 and 15 ps.
+set cell_delay {SS 30.0 TT 20.0 FF 15.0}
 
 source $flow_dir/corners.tcl
 load_design $::env(ECO_DB) 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# endpoints: the union of the corners' and modes' lists
+# endpoints: the union of the corners' and modes' lists, each with its chain length
 set endpoints {}
 set setup_slack {}
 set files [lsort [glob -nocomplain {*}$::env(ECO_ENDPOINTS)]]
@@ -45,7 +53,14 @@ foreach file_name $files {
     set fields [split $line \t]
     switch [lindex $fields 0] {
       endpoint {
-        dict set endpoints [lindex $fields 1] 1
+        set name [lindex $fields 1]
+        if {![regexp {_(SS|TT|FF)\.tsv$} $file_name -> corner]} {
+          utl::error FLW 112 "$file_name does not name a corner"
+        }
+        set cells [expr {max(1, int(ceil(($hold_margin - [lindex $fields 2]) / [dict get $cell_delay $corner])))}]
+        if {![dict exists $endpoints $name] || [dict get $endpoints $name] < $cells} {
+          dict set endpoints $name $cells
+        }
         if {[string match *_SS.tsv [file tail $file_name]]} {
           dict set setup_slack [lindex $fields 1] [lindex $fields 3]
         }
@@ -72,14 +87,21 @@ foreach name [lsort [dict keys $endpoints]] {
     utl::warn FLW 100 "$name is not a cell pin; no delay cell"
     continue
   }
-  if {[dict exists $setup_slack $name] && [dict get $setup_slack $name] < $setup_guard} {
+  set cells [dict get $endpoints $name]
+  if {$cells > $longest_chain} {
+    puts $report "skipped\t$name\t$cells delay cells needed"
+    utl::warn FLW 102 "$name needs $cells delay cells, more than $longest_chain; no delay cell"
+    continue
+  }
+  set guard [expr {$setup_guard + 40.0 * ($cells - 1)}]
+  if {[dict exists $setup_slack $name] && [dict get $setup_slack $name] < $guard} {
     puts $report "skipped\t$name\tsetup slack [dict get $setup_slack $name] ps at SS"
     utl::warn FLW 101 "$name has [dict get $setup_slack $name] ps of setup at SS; no delay cell"
     continue
   }
   lappend chosen $name
 }
-utl::info FLW 96 "[llength $chosen] endpoints get a delay cell, from [dict size $endpoints] listed"
+utl::info FLW 96 "[llength $chosen] endpoints get delay cells, from [dict size $endpoints] listed"
 if {![llength $chosen]} {
   close $report
   write_db $out_dir/bolgatanga.odb
@@ -103,10 +125,13 @@ foreach name $chosen {
   set net [$iterm getNet]
   lassign [$iterm getAvgXY] found x y
   dict set touched [$net getName] 1
-  insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name hold_eco_$index \
-    -net_name hold_eco_net_$index -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  puts $report "delay\thold_eco_$index\t$name"
-  incr index
+  # each new cell goes between the last one and the pin
+  for {set cell 0} {$cell < [dict get $endpoints $name]} {incr cell} {
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name hold_eco_$index \
+      -net_name hold_eco_net_$index -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    puts $report "delay\thold_eco_$index\t$name"
+    incr index
+  }
 }
 close $report
 # insert_buffer appends a number to the names it is given.

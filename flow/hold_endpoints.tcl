@@ -8,12 +8,10 @@
 # lists them; the platform's technology file has none.
 #
 # Setup is read in mode func. Hold is read in mode func with scan_en released, so that the scan
-# shift paths are timed beside the functional ones: this covers mode shift, whose minimum port
-# delays are the same. A session in mode shift itself would time too little, since with scan_en
-# held at 1 the platform's clock gate views pass no clock edge in OpenSTA, and the gated registers
-# would go untimed. The output has one line for each endpoint whose hold slack is below HE_MARGIN
-# ps: endpoint pin, hold slack and setup slack at that pin (ps), and a last line with the
-# corner and the session's setup and hold WNS, TNS and failing endpoint counts.
+# shift paths are timed beside the functional ones. This covers mode shift, which leaves scan_en
+# free and has the same minimum port delays. The output has one line for each endpoint whose hold
+# slack is below HE_MARGIN ps: endpoint pin, hold slack and setup slack at that pin (ps), and a
+# last line with the corner and the session's setup and hold WNS, TNS and failing endpoint counts.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/config.tcl
