@@ -143,7 +143,7 @@ BACKEND_COMMON := flow/corners.tcl flow/checks.tcl $(FLOW_COMMON) $(SDC)
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/scan_reorder.tcl $(BACKEND_COMMON)))
 $(eval $(call content_stamp,route,flow/route.tcl flow/layout_image.py $(BACKEND_COMMON)))
 $(eval $(call content_stamp,postroute,flow/postroute.tcl flow/postroute_apply.tcl $(BACKEND_COMMON)))
-$(eval $(call content_stamp,eco,flow/hold_eco.sh flow/hold_endpoints.tcl flow/hold_eco.tcl $(BACKEND_COMMON)))
+$(eval $(call content_stamp,eco,flow/hold_eco.sh flow/hold_endpoints.tcl flow/hold_eco.tcl eco/timing.tcl eco/vt_swap.tcl $(BACKEND_COMMON)))
 $(eval $(call content_stamp,final,flow/final.tcl $(BACKEND_COMMON)))
 $(eval $(call content_stamp,gds,flow/gds.py))
 

@@ -102,7 +102,68 @@ foreach name [lsort [dict keys $endpoints]] {
   lappend chosen $name
 }
 utl::info FLW 96 "[llength $chosen] endpoints get delay cells, from [dict size $endpoints] listed"
-if {![llength $chosen]} {
+
+# clock cells on weak rails
+# The core grid's M5 stripes stop short of the row right under a macro halo, so that row's rails reach
+# M5 only where a stripe crosses the halo, up to 43 um apart. In run r18 six clock buffers on one such
+# VDD rail under the maps gave 22.8 mV of static drop (3.26%) against 3.6 mV on the next rail down.
+# Clock cells switch every cycle, so each one whose rail has no via to M5 within 10 um moves two
+# rows down, or up if that rail is no better.
+set rail_vias {}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      # pdngen makes its via arrays as block vias
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || ![string match VIA23* [$via getName]]} {
+        continue
+      }
+      dict lappend rail_vias [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+proc rail_reach {rail_vias y x} {
+  set best 1e12
+  foreach rail [list $y [expr {$y - 1}] [expr {$y + 1}]] {
+    if {[dict exists $rail_vias $rail]} {
+      foreach via [dict get $rail_vias $rail] {
+        set best [expr {min($best, abs($via - $x))}]
+      }
+    }
+  }
+  return $best
+}
+proc weak_rows {rail_vias y_min y_max x limit} {
+  expr {[rail_reach $rail_vias $y_min $x] > $limit || [rail_reach $rail_vias $y_max $x] > $limit}
+}
+set reach_limit [expr {10 * $dbu}]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set moved {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf_|clkload|macro_clock_buffer_)} [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {![weak_rows $rail_vias [$box yMin] [$box yMax] $x $reach_limit]} {
+    continue
+  }
+  lassign [$inst getLocation] x_location y_location
+  set step [expr {2 * $row_height}]
+  if {[weak_rows $rail_vias [expr {[$box yMin] - $step}] [expr {[$box yMax] - $step}] $x $reach_limit]} {
+    set step [expr {-$step}]
+  }
+  dict set moved [$inst getName] [list $x_location [expr {$y_location - $step}]]
+  puts $report "moved\t[$inst getName]\t[expr {$x_location / double($dbu)}] [expr {$y_location / double($dbu)}]\
+    to [expr {($y_location - $step) / double($dbu)}]"
+}
+utl::info FLW 103 "[dict size $moved] clock cells moved off rails without a via to M5 within 10 um"
+
+if {![llength $chosen] && ![dict size $moved]} {
   close $report
   write_db $out_dir/bolgatanga.odb
   exit
@@ -115,8 +176,11 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5-M7 0.15
 
-# delay cells at the endpoints
+# delay cells at the endpoints, clock cells to their new rows
 global_route -start_incremental
+dict for {name location} $moved {
+  [$block findInst $name] setLocation {*}$location
+}
 set touched {}
 set index 0
 foreach name $chosen {
@@ -140,11 +204,20 @@ foreach net [$block getNets] {
     dict set touched [$net getName] 1
   }
 }
+foreach name [dict keys $moved] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
 
-# only the new cells move
+# only the new and the moved cells move
 set locked {}
 foreach inst [$block getInsts] {
-  if {![string match hold_eco_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![string match hold_eco_* [$inst getName]] && ![dict exists $moved [$inst getName]] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
