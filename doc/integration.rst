@@ -113,8 +113,11 @@ Scan
 ----
 
 ``scan_en`` and ``scan_in[7:0]`` are on the west edge and ``scan_out[7:0]``
-on the east edge. Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds
-it at 1 with ``clk`` at 10 ns (100 MHz), which also opens every clock gate.
+on the east edge. Mode ``func`` holds ``scan_en`` at 0. For scan shift the
+tester holds it at 1 with ``clk`` at 10 ns (100 MHz), which also opens every
+clock gate. The SDC of mode ``shift`` leaves ``scan_en`` free, so that the
+registers behind the clock gates and the ``scan_en`` net are timed as well
+(specification, section Clocks, reset, modes and test).
 The chains are stitched by location after global placement, so the RTL and
 the synthesized netlist tie ``scan_out`` to 0. After the clock tree is built,
 each chain is ordered again within its own flops by leaf clock net, so the
@@ -122,15 +125,18 @@ order of the flops in each chain is the one that the final netlist gives.
 
 =================== =============================================
 chains              8, from ``scan_in[n]`` to ``scan_out[n]``
-flops per chain     931 (7,448 in all)
-shifts for a load   931
-polarity            inverting
+flops per chain     946 in chains 0 to 6, 944 in chain 7 (7,566)
+shifts for a load   946
+polarity            not inverting
 =================== =============================================
 
-The flops shift through their inverting output, so ``scan_out[n]`` gives the
-inverse of the bit that entered chain n 931 shifts earlier. ``make
-check-scan`` shifts a pattern through every chain of the final netlist and
-checks each flop's place in its chain.
+Every flop shifts through its inverting output, so a chain inverts when it
+has an odd number of flops. All eight have an even number, and
+``scan_out[n]`` gives the bit that entered chain n as many shifts earlier as
+the chain has flops. ``make check-scan`` shifts a pattern through every chain
+of the final netlist, measures each chain's delay and polarity, and checks
+each flop's place in its chain. The figures are those of release 1.5's final
+netlist (run r18), which both revisions share.
 
 Power
 -----
@@ -154,8 +160,8 @@ Programming rules
 
 The host must keep to these rules. The block does not check them.
 
-* ``STEP_X`` and ``STEP_Y`` at most 8192, which keeps the frame at least 8
-  times the thumbnail in each direction.
+* ``STEP_X`` and ``STEP_Y`` at most 8192. Centre-aligned sampling of a frame
+  at least 8 times the thumbnail in each direction gives such steps.
 * ``PHASE_X`` and ``PHASE_Y`` between -65536 and 0 (-1.0 to 0.0).
 * ``THUMB_WIDTH`` from 1 to 60 and ``THUMB_HEIGHT`` from 1 to 34. A
   thumbnail of size 0 is not allowed, because its estimate would never
@@ -265,11 +271,10 @@ Rebuilding
 
 Each of these works from a clean checkout:
 
-* ``make signoff`` builds the base from synthesis to GDS, shows by checksum
-  that it is release 1.2's, builds the functional revision by the
-  functional ECO, and signs off both deliverables with their project
-  checks. In run r12 the functional ECO took 50 minutes from the patched
-  synthesis to its GDS, the two sign-off runs 49 and 27 minutes.
+* ``make signoff`` builds the base from synthesis to GDS, signs it off with
+  its project checks, builds the 940 ps revision by timing ECO rounds on the
+  base's final database, and signs that off with its own checks. A failing
+  step does not stop the later ones.
 * ``make signoff-eco`` runs the 940 ps revision's part, building what it
   starts from first if needed.
 * ``make handoff`` writes the two hand-off folders.

@@ -37,13 +37,13 @@ port                dir   budget       at 980 ps at 940 ps notes
 ``m_axis_tuser``    out   output 40%   392 ps    376 ps    ``[2:0]``, reset with ``m_axis_tvalid``
 ``m_axis_tlast``    out   output 40%   392 ps    376 ps    reset with ``m_axis_tvalid``
 ``m_axis_tvalid``   out   output 40%   392 ps    376 ps    no ``m_axis_tready``
-``scan_en``         in    input 45%    441 ps    423 ps    0 in ``func``
+``scan_en``         in    input 45%    441 ps    423 ps    0 in ``func``, free in ``shift``
 ``scan_in``         in    input 45%    441 ps    423 ps    ``[7:0]``, west edge
 ``scan_out``        out   output 40%   392 ps    376 ps    ``[7:0]``, east edge
 =================== ===== ============ ========= ========= =========================================
 
 In mode ``shift`` every port has 40% of the 10 ns period (4,000 ps) outside
-the block.
+the block, ``scan_en`` included.
 
 Input handshake
 ---------------
@@ -61,13 +61,22 @@ in three cases:
   edge. A wait therefore costs at least one cycle.
 * After an edge that takes the last pixel beat of a frame while the next
   frame's map set is still being computed. ``s_axis_tready`` rises at the edge
-  at which the estimate completes and its bank becomes valid.
+  at which the estimate completes and its bank becomes valid. A beat with
+  ``tuser[2]`` starts a new frame, so it is the last beat of a frame when it
+  has ``tlast`` and the ``FRAME_HEIGHT`` that the frame starts with is 1.
 * During reset, as below.
 
 The wait decision is made on the beat at the pins, against the state after
 the beat at stage 0 has been processed. For example, a weight write data beat
 offered right behind a thumbnail's last beat waits, because that last beat
 starts the estimate.
+
+Let S be the edge that takes a thumbnail's last beat and D the length of its
+estimate (specification, section Schedule). The estimate completes at edge
+S+D+1, where its bank becomes valid and a frame-end wait ends, so the next
+frame's first beat can be taken at S+D+2. A beat held for the idle estimator
+enters stage 0 at edge S+D+2, and the beat after it is taken at S+D+3. For
+60x34 that is 716,053 edges after S, the testbench's ``estimator_cycles``.
 
 Reset window
   Let ``rst_n`` be first sampled low at edge E0 and first sampled high again
@@ -167,9 +176,11 @@ outcome. Stream order means the order in which the beats are taken.
        in the stream.
      - ``lines``, ``random``
    * - configuration beat, full status FIFO
-     - The beat waits until the FIFO can hold its answer. At three iterations
-       the FIFO never holds more than 10 answers, so this wait is not
-       reached.
+     - The beat waits while the FIFO holds 16 answers, or 15 with the
+       answer of the stage-0 beat being written. An answer that leaves in the
+       same cycle is not counted. The wait is reached at five iterations,
+       where a long packet inside a full-rate frame can wait, and never at
+       three, where the FIFO holds at most 10 answers.
      - ``status`` (40-beat read packet at full rate)
    * - status beat, pixel beat at the output
      - The pixel beat takes the slot. The status beat leaves in the next
@@ -195,11 +206,12 @@ outcome. Stream order means the order in which the beats are taken.
        every pixel with ``a = 0``. The normal order never causes this,
        because ``s_axis_tready`` is held low after the previous frame's last
        beat.
-     - not covered
+     - ``size``
    * - next frame first beat, estimate into the next frame's bank
      - ``s_axis_tready`` stays low after the last beat of the active frame
-       until the estimate completes.
-     - ``waits``
+       until the estimate completes. A one-beat frame ends at its first beat,
+       and a first beat that cuts a frame in its last line ends no frame.
+     - ``waits``, ``size``
    * - estimate, active frame
      - Free. An estimate never writes the bank of the active frame.
      - ``pairing``, ``workload``
@@ -248,7 +260,14 @@ run           what it covers
 ``size``      sizes 0, 61 to 63 and 35 to 63 in each direction, one-beat
               thumbnails bad after good, good after bad and first after reset,
               bad thumbnails between good ones with frames on both sides and
-              writes waiting, ``STATUS`` bit 6 against the model
+              writes waiting, ``STATUS`` bit 6 against the model, then the
+              frame-end wait at a frame's first beat: one-line frames right
+              behind a 1x1 thumbnail after 0, 1, 3 and 40 idle cycles,
+              ``FRAME_HEIGHT`` written in the beat ahead of a frame, and a
+              frame cut in its last line by a one-beat first line while its
+              thumbnail is estimated, every frame after a wait checked as
+              enhanced, with throughput windows over the frames that must not
+              wait
 ============= ====================================================================
 
 The memory words written by the last six beats before a reset are treated as

@@ -85,12 +85,14 @@ configuration beat enters stage 0, and the empty output slot that the beat
 leaves is loaded ``3*CURVE_ITERATIONS + 1`` edges after that. Status beats
 leave in order and every answer has its own empty slot behind it, so no answer
 stays longer, and the FIFO never holds more than ``3*CURVE_ITERATIONS + 1``
-answers (10 at three iterations, 16 at five). The wait for a full FIFO is kept as a
-safeguard. It is never reached at three iterations.
+answers (10 at three iterations, 16 at five). The wait for a full FIFO is
+therefore never reached at three iterations. At five it is reached, where a
+long packet inside a full-rate frame can wait.
 
-The frame must be at least 8 times the thumbnail in each direction, which
-keeps ``STEP_X`` and ``STEP_Y`` at most 8192 (1/8 of a map column per pixel).
-A beat of two pixels then moves at most a quarter of a column, so the
+The host keeps ``STEP_X`` and ``STEP_Y`` at most 8192 (1/8 of a map column
+per pixel). The frame size is free apart from an even ``FRAME_WIDTH``, and
+centre-aligned sampling of a frame at least 8 times the thumbnail in each
+direction gives such steps. A beat of two pixels then moves at most a quarter of a column, so the
 upsampler's window moves by at most one map column per beat and at most once
 every four beats. One map read serves all three colors, and each row keeps
 the next two columns in a queue, so a read has at least eight beats to return
@@ -132,7 +134,8 @@ Stream formats
 The kind in ``tuser[1:0]`` is 0 for a pixel beat, 1 for a thumbnail beat and 2
 for a configuration beat on the input, and 0 for a pixel beat and 3 for a
 status beat on the output. Kind 3 on the input is ignored (the beat is taken
-and dropped).
+and dropped). Input bits that a format below does not name are ignored in
+every kind of beat.
 
 Pixel beat
   Pixel 0 in ``tdata[29:0]`` and pixel 1 in ``tdata[61:32]``, each as R, G
@@ -140,8 +143,7 @@ Pixel beat
   in ``[9:0]``). Pixel 0 is the left one of the pair. ``tuser[2]`` marks the
   first beat of a frame and ``tlast`` the last beat of a line. On the output,
   ``tdata[31:30]`` and ``tdata[63:62]`` are 0 and ``tuser[2]`` and ``tlast``
-  are copied from the input beat. Input bits ``[31:30]`` and ``[63:62]`` are
-  ignored.
+  are copied from the input beat.
 
 Thumbnail beat
   One thumbnail pixel in ``tdata[38:0]``, 13 bits per color (R in
@@ -217,7 +219,8 @@ index  name               access reset       description
 0x02   ``PIXEL_ERRORS``   RO     0           16-bit saturating count
 0x03   ``FRAME_ERRORS``   RO     0           16-bit saturating count
 0x04   ``FRAME_WIDTH``    RW     3840        pixels, bits ``[12:0]``, even
-0x05   ``FRAME_HEIGHT``   RW     2160        lines, bits ``[11:0]``
+0x05   ``FRAME_HEIGHT``   RW     2160        lines, bits ``[11:0]``, 0 counts
+                                             as 4096 lines
 0x06   ``THUMB_WIDTH``    RW     60          bits ``[5:0]``, 1 to 60
 0x07   ``THUMB_HEIGHT``   RW     34          bits ``[5:0]``, 1 to 34
 0x08   ``STEP_X``         RW     1024        bits ``[15:0]``, 0.16 fixed point
@@ -263,9 +266,8 @@ The geometry registers (``FRAME_WIDTH``, ``FRAME_HEIGHT``, ``STEP_*``,
 values it started with. ``THUMB_WIDTH`` and ``THUMB_HEIGHT`` are latched at a
 thumbnail's first beat and kept with the map set built from it. The host must
 keep ``THUMB_WIDTH`` at 1 to 60 and ``THUMB_HEIGHT`` at 1 to 34, ``STEP_X``
-and ``STEP_Y`` at most 8192 (the frame at least 8 times the thumbnail in each
-direction) and ``PHASE_X`` and ``PHASE_Y`` between -65536 and 0 (-1.0 to
-0.0). The reset values suit 3840x2160 frames and a 60x34 thumbnail with
+and ``STEP_Y`` at most 8192 (section Rates and sizes) and ``PHASE_X`` and
+``PHASE_Y`` between -65536 and 0 (-1.0 to 0.0). The reset values suit 3840x2160 frames and a 60x34 thumbnail with
 centre-aligned sampling: step ``round(65536*60/3840)`` and
 ``round(65536*34/2160)``, phase ``step/2 - 32768``.
 
@@ -348,8 +350,9 @@ Waiting
   * A configuration data beat that writes the weight memory, or writes a
     ``LAYER_SHIFT`` register, waits while an estimate runs. Other
     configuration beats are taken at once.
-  * A configuration beat waits while the 16-beat status FIFO could not hold
-    its answer.
+  * A configuration beat waits while the status FIFO holds 16 answers, or 15
+    while the answer of the beat at stage 0 is being written. An answer
+    that leaves in the same cycle is not counted.
   * After the last beat of a frame, ``s_axis_tready`` stays low while the
     next frame's map set is still being computed. A pixel beat therefore
     never waits, and every pixel beat has the same latency from the port.
@@ -612,8 +615,9 @@ map B, bank 1           ``fakeram_256x64``   ``u_maps.g_bank[1].g_color[2].u_map
 ======================= ==================== ======================================================
 
 A thumbnail of a good size uses at most 2,040 words of the thumbnail store, and each map
-uses at most 255. A thumbnail of a bad size sent in full writes up to its own size (3,969
-beats at 63 x 63), so its 11-bit address can wrap to 0, but no estimate reads those words.
+uses at most 255. A thumbnail of a bad size and of width 1 or more, sent in full, writes up
+to its own size (3,969 beats at 63 x 63), so its 11-bit address can wrap to 0, but no
+estimate reads those words.
 Figures that depend on the macros' timing rest on a typical-only model and are estimates.
 
 Two control mutants of the wrappers cannot be seen at the ports, and no bench case can kill
@@ -652,8 +656,14 @@ Clocks, reset, modes and test
 -----------------------------
 
 There is one clock and one reset. Mode ``func`` runs ``clk`` at 980 ps with
-``scan_en`` at 0, and mode ``shift`` runs it at 10 ns with ``scan_en`` at 1.
-The SDC clock is named ``clk`` in both modes.
+``scan_en`` at 0, and mode ``shift`` runs it at 10 ns for scan shift, with
+``scan_en`` at 1 on the tester. The SDC clock is named ``clk`` in both modes.
+The constraints of mode ``shift`` leave ``scan_en`` free, an input with 40%
+of the period outside the block like every port in that mode. With the test
+enable held at 1 the kit's clock gate views pass no clock edge in static
+timing, and the registers behind the 27 gates would have no check. Free, it
+lets mode ``shift`` time the D and SI paths of every flop and the
+``scan_en`` net to every ``SE`` pin.
 
 ``rst_n`` is synchronous and active low. It is registered at the southwest
 corner (``corner_reset``) and fanned out through one more register for each
@@ -673,8 +683,8 @@ releases the ports are given in the interface document.
 
 Every flop is a scan flop. Synthesis maps flops to the ``DFFHQNx1`` family,
 and the floorplan stage swaps each for the ``SDFH`` flop of the same drive
-and threshold, with ``SE`` on ``scan_en``. The flops have QN outputs, so the
-chains invert. Eight chains are stitched by location after global placement,
+and threshold, with ``SE`` on ``scan_en``. The flops shift through their QN
+outputs, so a chain of an odd number of flops inverts. Eight chains are stitched by location after global placement,
 from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge.
 Until then the RTL ties ``scan_out`` to 0. Once the clock tree is built, each
 chain is ordered again within its own flops, so that neighbours share a leaf
@@ -684,7 +694,7 @@ A hop from QN to SI within one leaf needs no hold cell, while a hop between
 two leaves takes the skew between them. At run r10's tree this took the hops
 between leaves from 3,415 of 7,440 to 511, the fewest that the chains'
 membership allows. Chain membership and lengths do not change (7 x 946 and
-940 with the spare flops). A spare flop never ends a chain (see Spare cells).
+944 with the spare flops in release 1.5). A spare flop never ends a chain (see Spare cells).
 
 The 27 clock gates are the kit's ``ICGx1`` cells behind the ``clock_gate``
 wrapper, with the test enable on ``scan_en``. The clock-tree stage sizes each

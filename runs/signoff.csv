@@ -1,33 +1,33 @@
 name,figure,value
 bolgatanga,bench_estimator_cycles,716053
 bolgatanga,bench_pixels_per_cycle,2
-bolgatanga,cell_area_um2,9455.93
+bolgatanga,cell_area_um2,9568.71
 bolgatanga,core_area_um2,40450.8
 bolgatanga,die_area_um2,42214.3
 bolgatanga,excepted_endpoints,0
-bolgatanga,exceptions,2
-bolgatanga,hold_slack_ns,0.007815
+bolgatanga,exceptions,1
+bolgatanga,hold_slack_ns,0.004815
 bolgatanga,period_ns,0.98
-bolgatanga,power_mw,118.381
-bolgatanga,setup_slack_ns,0.034742
-bolgatanga,synth_cells,65235
-bolgatanga,timed_endpoints,32382
-bolgatanga,wire_length_um,358174
+bolgatanga,power_mw,118.659
+bolgatanga,setup_slack_ns,0.028754
+bolgatanga,synth_cells,65793
+bolgatanga,timed_endpoints,39983
+bolgatanga,wire_length_um,364108
 bolgatanga_eco,bench_estimator_cycles,716053
 bolgatanga_eco,bench_pixels_per_cycle,2
-bolgatanga_eco,cell_area_um2,9455.93
+bolgatanga_eco,cell_area_um2,9568.71
 bolgatanga_eco,core_area_um2,40450.8
 bolgatanga_eco,die_area_um2,42214.3
-bolgatanga_eco,eco_touched,21
+bolgatanga_eco,eco_touched,26
 bolgatanga_eco,excepted_endpoints,0
-bolgatanga_eco,exceptions,2
-bolgatanga_eco,hold_slack_ns,0.007815
+bolgatanga_eco,exceptions,1
+bolgatanga_eco,hold_slack_ns,0.004815
 bolgatanga_eco,period_ns,0.94
-bolgatanga_eco,power_mw,121.33
-bolgatanga_eco,setup_slack_ns,0.002571
-bolgatanga_eco,synth_cells,71740
-bolgatanga_eco,timed_endpoints,32382
-bolgatanga_eco,wire_length_um,358174
+bolgatanga_eco,power_mw,121.62
+bolgatanga_eco,setup_slack_ns,0.002196
+bolgatanga_eco,synth_cells,72780
+bolgatanga_eco,timed_endpoints,39983
+bolgatanga_eco,wire_length_um,364108
 bolgatanga_fix,bench_estimator_cycles,716053
 bolgatanga_fix,bench_pixels_per_cycle,2
 bolgatanga_fix,cell_area_um2,9351.45

@@ -45,11 +45,11 @@ max = 0.94
 
 # At most 4% of the base's placed standard cells, spares included (fillers, taps and end caps aside;
 # counted by make check-eco-budget) may be added, removed, resized or moved: 4% of the base's
-# 71,740 cells in run r15.
+# 72,780 cells in run r18.
 [[goal]]
 figure = "eco_touched"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 2869
+max = 2911
 
 [power]
 # the workload's run at the revision's period
@@ -76,11 +76,11 @@ command = "make check-frozen-macros"
 says = "check-frozen-macros: FAIL, 1 differences from the base"
 needs = ["build/final/bolgatanga.odb", "build/eco940/final/bolgatanga.odb"]
 
-# 3,100 more cells swapped to RVT in the revision's final database, over the budget of 2,869 whatever
+# 3,100 more cells swapped to RVT in the revision's final database, over the budget of 2,911 whatever
 # the rounds have touched
 [[fault]]
 name = "touched_cells"
 build = "env FAULT_IN=build/eco940/final/bolgatanga.odb FAULT_OUT=build/eco940/final/bolgatanga.odb openroad -no_init -no_splash -exit tests/faults/touch_cells.tcl"
 command = "make check-eco-budget"
-says = "cells touched, over the budget of 2869"
+says = "cells touched, over the budget of 2911"
 needs = ["build/final/bolgatanga.odb", "build/eco940/final/bolgatanga.odb"]
