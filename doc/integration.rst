@@ -14,15 +14,15 @@ Revisions
 Two revisions are delivered. The 980 ps base serves the current stepping at
 1.02 GHz, and the 940 ps revision serves the next stepping at 1.064 GHz,
 which eight 3840x2240 cameras need. Both carry the thumbnail size check
-(``STATUS`` bit 6, see the specification's ordering rules), which release
-1.4 has in its RTL, and both hold 56 groups of spare cells for later
-metal-only fixes (see Spare cells below). The 940 ps revision is made from
+(``STATUS`` bit 6, see the specification's ordering rules) and the
+frame-end wait at a frame's first beat in their RTL, and both hold 58 groups
+of spare cells for later metal-only fixes (see Spare cells below). The 940 ps revision is made from
 the base in timing ECO rounds on the routed database, with at most 4% of the
 base's placed standard cells touched and logic, flops, macros, pins,
-outline, clock tree and spares frozen. One round of 21 threshold swaps
+outline, clock tree and spares frozen. One round of 26 threshold swaps
 brought it to 940 ps. A swap changes only a cell's implant layers, so both
 deliverables have the same placement, wires, pins and clock tree, and their
-GDS differ only in the flavor of those 21 cells.
+GDS differ only in the flavor of those 26 cells.
 
 ==================================== ========================= =====================
 figure                               980 ps base               940 ps revision
@@ -31,20 +31,19 @@ figure                               980 ps base               940 ps revision
 input budget (45%)                   441 ps                    423 ps
 output budget on ``m_axis`` (40%)    392 ps                    376 ps
 sign-off configuration               ``bolgatanga``            ``bolgatanga_eco``
-setup WNS at SS                      +34.7 ps                  +2.6 ps
-hold WNS at SS / FF                  +22.7 / +7.8 ps           +22.7 / +7.8 ps
-power in the workload run            118.4 mW                  121.3 mW
-static drop VDD / VSS                2.21% / 1.71%             2.30% / 1.77%
-cells touched                                                  21 of 2,869 allowed
+setup WNS at SS                      +28.8 ps                  +2.2 ps
+hold WNS at SS / FF, both modes      +26.3 / +4.8 ps           +26.3 / +4.8 ps
+power in the workload run            118.7 mW                  121.6 mW
+static drop VDD / VSS                2.11% / 1.67%             2.19% / 1.71%
+cells touched                                                  26 of 2,911 allowed
 ==================================== ========================= =====================
 
-The figures are sign-off's, from run r15, with ``--record``; the clean
-release run r17 of commit 098f5d5 built the same databases checksum for
-checksum and signed off both revisions with ``--release``, so release 1.4
-is the signed-off release. Between the
-two revisions, the constraints and timing views differ (the SDC of mode
+The figures are sign-off's, from run r18, which signed off both revisions
+of release 1.5 (commit e745fae) with ``--release``. Between the two
+revisions, the constraints and timing views differ (the SDC of mode
 ``func`` and the three Liberty models), and so do the database, GDS and
-netlist in the 21 swapped cells. Mode ``shift`` is the same in both.
+netlist in the 26 swapped cells. Mode ``shift`` is the same in both, and it
+times every register, the ones behind the clock gates included.
 
 Clock and reset
 ---------------
@@ -58,14 +57,14 @@ Port budgets count from the mean clock arrival at the block's registers, so
 the neighbouring stages must see the clock with that insertion delay. The
 table gives the arrivals on the extracted final layout with a
 ``BUFx4_ASAP7_75t_L`` driving ``clk``, as the SDC assumes (``make
-check-clock``, run r15). Both revisions have the same tree.
+check-clock``, run r18). Both revisions have the same tree.
 
 ====== ============ ========= ======= =========================
 corner mean arrival insertion skew    port registers, from mean
 ====== ============ ========= ======= =========================
-SS     263.4 ps     304.7 ps  80.0 ps within 16.4 ps
-TT     210.1 ps     250.1 ps  69.3 ps within 13.8 ps
-FF     183.4 ps     223.4 ps  67.3 ps within 13.2 ps
+SS     281.2 ps     313.9 ps  77.3 ps within 23.9 ps
+TT     224.8 ps     253.4 ps  65.5 ps within 19.1 ps
+FF     196.7 ps     224.5 ps  61.1 ps within 17.6 ps
 ====== ============ ========= ======= =========================
 
 The limits are 350 ps of insertion, 80 ps of skew, and port registers within
@@ -151,7 +150,7 @@ from the floorplan. Each 256x64 memory draws 3 mW and the 2048x39 5 mW at
 full access, and the logic draws what the workload run gives at the typical
 corner.
 
-The block's limit is 3% per rail, and it uses at most 2.51% (VDD at
+The block's limit is 3% per rail, and it uses at most 2.19% (VDD at
 940 ps). The drop in the SoC's grid and package above the M9 pins comes on
 top, so the SoC's own budget must leave the block its 3%.
 

@@ -720,7 +720,7 @@ Outline and macros
   RTL's register names, has 65,325 cells, as has the same RTL mapped at
   980 ps (run r09), with the same cell area. An RTL change after freeze needs
   a reason from a report, a review or a failing test. The RTL has changed
-  once since freeze:
+  twice since freeze:
 
   .. list-table::
      :header-rows: 1
@@ -739,6 +739,13 @@ Outline and macros
          finish an estimate on garbage.
        - release 1.3 as a functional ECO revision of the release 1.2
          layout; in the base RTL from release 1.4
+     * - frame-end wait at a frame's first beat
+       - The frame-end rounds of the ``size`` case fail on release 1.4's RTL
+         (``FRAME_ERRORS`` reads 4 for 0). A one-beat frame right behind a
+         1x1 thumbnail let the next frame in while its map set was being
+         computed, and a first beat that cut a frame in its last line made
+         the new frame wait about 400 cycles.
+       - base RTL from release 1.5
 
   .. code-block:: none
 
@@ -1009,8 +1016,9 @@ ECO revision
   The 4% counts against the base's placed standard cells, spares included
   and fillers, taps and end caps aside. The budget, its goal and the budget
   check's fault are set from the count of the release run's base. In
-  release 1.4 it is 2,869 of the base's 71,740 cells (run r15), and in
-  release 1.3 it was 2,830 of the functional revision's 70,768. An added cell and a changed cell count alike. The frozen netlist
+  release 1.5 it is 2,911 of the base's 72,780 cells (run r18), in
+  release 1.4 it was 2,869 of 71,740 (run r15), and in release 1.3 2,830
+  of the functional revision's 70,768. An added cell and a changed cell count alike. The frozen netlist
   is the base's final netlist. Round 0 is the base's
   final database timed at 940 ps with no
   change, and its hold WNS at each corner, with ``scan_en`` held and

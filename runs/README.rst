@@ -5,9 +5,8 @@ Each row is a run that decided something. Timing is at the SS corner with
 maximum RC, mode ``func``, 980 ps, 30 ps setup uncertainty and 5% derates
 (10% on the macros), with ideal clocks before the tree. Cells are counted in
 the synthesized netlist. The records below the table give the cause and the
-fix, and ``images/`` holds the layout pictures of run r15's base (the clean
-runs r16 and r17 drew them byte for byte the same), drawn by
-``make images`` (``scripts/spare_image.py``) with the 56 spare groups marked
+fix, and ``images/`` holds the layout pictures of run r18's base, drawn by
+``make images`` (``scripts/spare_image.py``) with the 58 spare groups marked
 in red: ``placed.png`` from the placed DEF, ``routed.png`` from the final
 DEF, and each at a smaller width. The rounds of the 940 ps ECO
 revision are in `eco.rst <eco.rst>`_.
@@ -282,6 +281,20 @@ revision are in `eco.rst <eco.rst>`_.
      - 9,455.9 cells
      - 65,235 synthesis; 71,740 placed, 896 spares, 224 spare ties
      - `r17_clean_release.rst <r17_clean_release.rst>`_
+   * - r18
+     - c5917cc to ed4b633 (layout), e745fae (sign-off, release 1.5)
+     - release 1.5: frame-end mend and mode ``shift`` with ``scan_en``
+       free; hold ECO stage with delay chains, clock cells off weak rails
+       and setup swaps; base and 940 ps revision SIGNOFF PASS with
+       ``--record`` and ``--release``
+     - +28.8 (980 ps), +2.2 (940 ps)
+     - 0
+     - +4.8 FF (``shift``), +15.5 TT, +26.3 SS
+     - 0
+     - 0 router; 0 judged deck markers
+     - 9,568.7 cells
+     - 65,793 synthesis; 72,780 placed, 928 spares, 232 spare ties
+     - `r18_release.rst <r18_release.rst>`_
 
 Cell counts at each ``CURVE_ITERATIONS`` value, from synthesis of the RTL of
 commit 3a2ddb6 with only the package constant changed:
