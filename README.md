@@ -39,11 +39,13 @@ of clock cells off rails that reach M5 only far away, and threshold swaps
 where setup at SS misses.
 
 Release 1.5 is commit e745fae. Run r18 (`runs/r18_release.rst`) built it in
-one checkout beside the main one, where `lock` compares the limits, with an
-empty build folder, and then signed off both revisions with `--record` and
-again with `--release`. Every sign-off run used the same databases, and the
-commits between the layout run and e745fae changed no input of the layout
-(`git diff --stat` in the run record).
+one checkout beside the main one, where `lock` compares the limits, from an
+empty build folder at commit c5917cc. At commits 6124d48 and ed4b633 the
+make file's content stamps rebuilt the hold ECO stage and what follows it,
+and nothing before it. Commit e745fae changed no input of the layout, and
+both revisions were signed off there with `--record` and then with
+`--release` on the same databases. The release has not yet been rebuilt in
+one uninterrupted `make signoff` from an empty folder.
 
 | target | limit | 980 ps base (r18) | 940 ps revision (r18) | where |
 |---|---|---|---|---|
@@ -71,6 +73,9 @@ commits between the layout run and e745fae changed no input of the layout
 | coverage | 90% of lines and branches | 100% lines, 99.4% branches | same RTL | `signoff` |
 
 Open for release 1.5:
+- No single clean `make signoff` of commit e745fae has run yet. Run r18
+  built the stages up to post-route once and the hold ECO stage and later
+  stages three times, as its record says.
 - Hold at FF in mode `shift` is +4.8 ps, under the +5.7 ps aim that the
   flow keeps since release 1.1 (mode `func` has +7.6 ps). The path runs
   from `scan_en` to the `SE` pin of `u_reset.corner_reset` through the input
