@@ -178,7 +178,7 @@ outcome. Stream order means the order in which the beats are taken.
    * - configuration beat, full status FIFO
      - The beat waits while the FIFO holds 16 answers, or 15 with the
        answer of the stage-0 beat being written. An answer that leaves in the
-       same cycle is not counted. The wait is reached at five iterations,
+       same cycle still counts. The wait is reached at five iterations,
        where a long packet inside a full-rate frame can wait, and never at
        three, where the FIFO holds at most 10 answers.
      - ``status`` (40-beat read packet at full rate)

@@ -352,7 +352,7 @@ Waiting
     configuration beats are taken at once.
   * A configuration beat waits while the status FIFO holds 16 answers, or 15
     while the answer of the beat at stage 0 is being written. An answer
-    that leaves in the same cycle is not counted.
+    that leaves in the same cycle still counts.
   * After the last beat of a frame, ``s_axis_tready`` stays low while the
     next frame's map set is still being computed. A pixel beat therefore
     never waits, and every pixel beat has the same latency from the port.
