@@ -38,8 +38,8 @@ static drop VDD / VSS                2.11% / 1.67%             2.19% / 1.71%
 cells touched                                                  26 of 2,911 allowed
 ==================================== ========================= =====================
 
-The figures are sign-off's, from run r18, which signed off both revisions
-of release 1.5 (commit e745fae) with ``--release``. Between the two
+The figures are sign-off's, from run r19, the clean release run of release
+1.5 (commit e745fae), which signed off both revisions with ``--release``. Between the two
 revisions, the constraints and timing views differ (the SDC of mode
 ``func`` and the three Liberty models), and so do the database, GDS and
 netlist in the 26 swapped cells. Mode ``shift`` is the same in both, and it
@@ -57,7 +57,7 @@ Port budgets count from the mean clock arrival at the block's registers, so
 the neighbouring stages must see the clock with that insertion delay. The
 table gives the arrivals on the extracted final layout with a
 ``BUFx4_ASAP7_75t_L`` driving ``clk``, as the SDC assumes (``make
-check-clock``, run r18). Both revisions have the same tree.
+check-clock``, run r19). Both revisions have the same tree.
 
 ====== ============ ========= ======= =========================
 corner mean arrival insertion skew    port registers, from mean
@@ -135,7 +135,7 @@ has an odd number of flops. All eight have an even number, and
 the chain has flops. ``make check-scan`` shifts a pattern through every chain
 of the final netlist, measures each chain's delay and polarity, and checks
 each flop's place in its chain. The figures are those of release 1.5's final
-netlist (run r18), which both revisions share.
+netlist (run r19), which both revisions share.
 
 Power
 -----

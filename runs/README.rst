@@ -5,7 +5,7 @@ Each row is a run that decided something. Timing is at the SS corner with
 maximum RC, mode ``func``, 980 ps, 30 ps setup uncertainty and 5% derates
 (10% on the macros), with ideal clocks before the tree. Cells are counted in
 the synthesized netlist. The records below the table give the cause and the
-fix, and ``images/`` holds the layout pictures of run r18's base, drawn by
+fix, and ``images/`` holds the layout pictures of release 1.5's base, drawn by
 ``make images`` (``scripts/spare_image.py``) with the 58 spare groups marked
 in red: ``placed.png`` from the placed DEF, ``routed.png`` from the final
 DEF, and each at a smaller width. The rounds of the 940 ps ECO
@@ -295,6 +295,19 @@ revision are in `eco.rst <eco.rst>`_.
      - 9,568.7 cells
      - 65,793 synthesis; 72,780 placed, 928 spares, 232 spare ties
      - `r18_release.rst <r18_release.rst>`_
+   * - r19
+     - e745fae, clean checkout (release 1.5)
+     - clean release run of release 1.5: every database, the GDS and every
+       hand-off file equal to run r18; base and 940 ps revision SIGNOFF PASS
+       with ``--release`` (31 and 32 checks), 2 h 35 min 25 s
+     - +28.8 (980 ps), +2.2 (940 ps)
+     - 0
+     - +4.8 FF (``shift``), +15.5 TT, +26.3 SS
+     - 0
+     - 0 router; 0 judged deck markers
+     - 9,568.7 cells
+     - 65,793 synthesis; 72,780 placed, 928 spares, 232 spare ties
+     - `r19_clean_release.rst <r19_clean_release.rst>`_
 
 Cell counts at each ``CURVE_ITERATIONS`` value, from synthesis of the RTL of
 commit 3a2ddb6 with only the package constant changed:
