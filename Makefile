@@ -102,20 +102,32 @@ $(BENCH_DIR)/bolgatanga_tb: $(RTL) $(BENCH_FILES)
 	verilator --binary --timing -j 4 -Wno-fatal --top-module bolgatanga_tb --Mdir $(BENCH_DIR)/obj -o ../bolgatanga_tb \
 	  $(RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -20 $(BENCH_DIR)/build.log; exit 1)
 
-bench: $(BENCH_DIR)/bolgatanga_tb
+# the empty-slot bench
+IDLE_FILES := tb/models/fakeram_256x64.v tb/models/fakeram7_2048x39.v tb/models/ICGx1_ASAP7_75t_L.v tests/output_idle_tb.sv
+
+$(BENCH_DIR)/output_idle_tb: $(RTL) $(IDLE_FILES)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal --top-module output_idle_tb --Mdir $(BENCH_DIR)/idle_obj -o ../output_idle_tb \
+	  $(RTL) $(IDLE_FILES) > $(BENCH_DIR)/idle_build.log 2>&1 || (tail -20 $(BENCH_DIR)/idle_build.log; exit 1)
+
+bench: $(BENCH_DIR)/bolgatanga_tb $(BENCH_DIR)/output_idle_tb
 	@failed=0; for name in $(BENCH_CASES); do \
 	  $(BENCH_DIR)/bolgatanga_tb +case=$$name +period_ns=0.98 > $(BENCH_DIR)/$$name.log 2>&1; \
 	  result=$$(grep '^BENCH ' $(BENCH_DIR)/$$name.log | tail -1 | grep -c 'BENCH PASS' || true); \
 	  grep -h FIGURE $(BENCH_DIR)/$$name.log || true; \
 	  if [ "$$result" = 1 ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then echo "$$name: pass"; else echo "$$name: FAIL"; failed=1; fi; \
-	done; test $$failed -eq 0
+	done; \
+	$(BENCH_DIR)/output_idle_tb +run=idle +period_ns=0.98 > $(BENCH_DIR)/idle.log 2>&1; \
+	result=$$(grep '^BENCH ' $(BENCH_DIR)/idle.log | tail -1 | grep -c 'BENCH PASS' || true); \
+	if [ "$$result" = 1 ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/idle.log; then echo "idle: pass"; else echo "idle: FAIL"; failed=1; fi; \
+	test $$failed -eq 0
 
 # sign-off checks that need only the sources
 function:
 	$(SIGNOFF) run signoff/bolgatanga.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := check-cases function formal-e7 flow-ci early check-floorplan
+CI_STEPS := check-cases bench function formal-e7 flow-ci early check-floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -105,8 +105,10 @@ Empty slots and status beats
   The output register loads a pixel beat at edge T+11 exactly when a pixel
   beat was taken at edge T. Every other edge is an empty slot, 11 edges
   after an edge that took no pixel beat. An empty slot carries the oldest status beat that is waiting,
-  or else ``m_axis_tvalid`` is low. Status beats leave in the order of the
-  configuration beats that they answer.
+  or else ``m_axis_tvalid`` is low. In a cycle with ``m_axis_tvalid`` low,
+  ``m_axis_tuser`` and ``m_axis_tlast`` are 0 and ``m_axis_tdata`` is not
+  defined. Status beats leave in the order of the configuration beats that
+  they answer.
 
   The answer to a configuration beat that enters stage 0 at edge T is written
   at edge T+1 and is loaded at the latest at edge T+11, in the slot that its
@@ -275,3 +277,13 @@ unknown by the model, so the memory writes of beats around a reset are not
 checked. Every bit of every status beat is compared. The cases read ``STATUS``
 only where no estimate can be running, so that bits 0, 2 and 3 are fixed, and
 the model refuses a read of ``STATUS`` anywhere else.
+
+The top-level testbench reads the output fields only in beats. A second,
+short bench (``output_idle_tb``) checks the empty slots: from the end of the
+first reset on, ``m_axis_tuser`` and ``m_axis_tlast`` must be 0 in every
+cycle with ``m_axis_tvalid`` low. Its stimulus sends pixel and status beats
+with ``tlast`` and ``tuser[2]``, each followed by an empty slot, with gaps of
+several lengths and a reset in the middle of the traffic. It runs in
+``make bench`` and in the sign-off's coverage and mutant checks, where a
+failure of its run fails the check. A release run of the sign-off judges
+coverage and mutants by the top-level testbench alone.

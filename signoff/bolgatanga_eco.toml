@@ -33,6 +33,13 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_2048x39"
 
+# Every output counts in every cycle, also with m_axis_tvalid low. The top-level testbench reads
+# the output fields only in beats, so this bench checks them in the empty slots.
+[[extra_bench]]
+top = "output_idle_tb"
+files = ["tests/output_idle_tb.sv"]
+plusargs = ["+run=idle"]
+
 [frozen]
 start = "build/final/bolgatanga.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]

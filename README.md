@@ -95,7 +95,8 @@ Open:
   timing views are typical only.
 
 Closed: the specification and reference model, the full-size RTL, the
-self-checking testbench with twelve runs, mutants and coverage (in CI), the
+self-checking testbench with twelve runs, the empty-slot bench, mutants and
+coverage (in CI), the
 constraints for modes `func` and `shift` (every register timed in both),
 the flow from synthesis to GDS with spare groups, scan chains, clock tree,
 routing, post-route hold repair, the hold ECO stage, fill and the hand-off
@@ -119,7 +120,13 @@ counterexample.
 | 1.1 | dac9f72 (sources of 4029d4b) | base built for 980 ps, 940 ps revision by timing ECO | run r09 | `runs/r09_handoff_*.txt` |
 
 A release commit holds the sources, flow, sign-off configurations, views
-and recorded figures, and later commits change only records and documents.
+and recorded figures, and later commits change only records, documents and
+tests. After release 1.5 the empty-slot bench (`tests/output_idle_tb.sv`)
+joined `make bench`, CI and both sign-off configurations. It checks that
+`m_axis_tuser` and `m_axis_tlast` are 0 in every cycle with `m_axis_tvalid`
+low (interface, section Empty slots and status beats), which the top-level
+testbench does not read. Release 1.5's RTL passes it, and the release runs
+above did not include it.
 Each release is rebuilt from its release commit, in a clean checkout with
 an empty build folder:
 
@@ -246,7 +253,7 @@ not committed.
 | command | what it does |
 |---|---|
 | `make cases` | regenerates `tests/cases/` from the reference model (twelve cases, `size` included) |
-| `make bench` | builds the testbench in Verilator and runs the twelve cases on the RTL |
+| `make bench` | builds the testbench and the empty-slot bench in Verilator and runs the twelve cases and the empty-slot run on the RTL |
 | `make function` | `signoff` checks of the sources: lock, design, bench, coverage, mutants |
 | `make formal-e7` | k-induction proofs of the wrapper halves of the argument that control mutants 97 and 105 cannot be seen at the ports, with cover runs and one run that must fail |
 | `make synth floorplan place` | the flow, one saved database per stage; global placement creates the spare groups and writes `build/place/spares.txt` |
@@ -269,8 +276,8 @@ not committed.
 | `make signoff-eco` | the 940 ps ECO revision alone: its rounds, `signoff` on `signoff/bolgatanga_eco.toml`, and the project checks with the frozen-macro, ECO budget and spare checks |
 
 The test command, which CI runs, is `make ci`. It regenerates the cases and
-compares them with the committed ones, runs `make function`, `make
-formal-e7`, the base's flow through placement, `make early` and `make
+compares them with the committed ones, runs `make bench`, `make function`,
+`make formal-e7`, the base's flow through placement, `make early` and `make
 check-floorplan`, and ends with a line that counts the steps passed and
 failed. `make signoff` runs outside CI.
 
